@@ -259,34 +259,109 @@ What is not checked
 Results on the RTL
 ------------------
 
-Every run passes on the RTL of the README's commit in ``signoff run signoff/merge_join.toml
---only lock,design,bench,coverage,mutants``, with the workload at 215.1 cycles per 1,024 steps.
-Coverage is 100% of lines (1,344) and of branches (569). Of the mutants, 28 of 30 drawn over all
-modules are caught (93%, one more proved equivalent and one set aside by the tool's RAM rule),
-and 19 of 20 in control logic (95%).
+Every run passes on the RTL in ``signoff run signoff/merge_join.toml --only
+lock,design,bench,coverage,mutants``, with the workload at 215.1 cycles per 1,024 steps and 2.9 s
+of simulation for the eleven runs together. Coverage is 100% of lines (1,344) and of branches
+(569). The cluster's own sign-off run, ``signoff run signoff/join_cluster.toml --only
+bench,mutants``, uses the same bench with the mutated cluster module in all four copies.
 
-Three mutants survive, and each needs a better test than the bench has now:
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Mutants over all modules
+     - Mutants in control logic
+   * - top
+     - 28 of 30 caught (93%), 1 proved equivalent, 1 set aside by the RAM rule
+     - 20 of 20 caught (100%), 3 proved equivalent
+   * - cluster
+     - 30 of 30 caught (100%), 2 proved equivalent
+     - 19 of 20 caught (95%), 2 proved equivalent
+
+Two mutants were caught only after jobs were added for them:
 
 .. list-table::
    :header-rows: 1
 
    * - Mutant
-     - Why it survives
-   * - ``collector.sv``: ``fixup_turn`` stuck at 0
-     - The fix-up then waits behind cluster 3 until the clusters drain. The output is still
-       complete, and no run bounds how long a fix-up pair may wait.
-   * - ``window_buffer.sv``: ``blocked[4]`` stuck at 0 in a bank's pick hold
-     - A reader's pick is not held for one retry after it loses to a write; it is picked again
-       later, so only the timing changes.
-   * - ``join_lane.sv``: one bit of the key compare's equality term stuck at 0
-     - The affected compare is reached only by keys that differ in that bit position alone with
-       the higher bits equal, and no run forces such a pair into the lane's heads.
+     - Why the earlier runs missed it
+     - Caught by
+   * - ``join_lane.sv``: ``equal[25]`` stuck at 0 where it passes bit 24's ``less`` (top, lane 1)
+     - A and B heads whose keys first differ at bit 24, with A below B, are then taken B first,
+       and the pair that follows is lost. Keys that first differ at bit 24 are rare in the
+       earlier runs, and none met in that lane as heads with A below B.
+     - the ``key compare`` jobs of the ``duplicates`` run
+   * - ``join_lane.sv``: bit 2 of the count that ``trail_count`` gives with no A record (cluster,
+       lane 3 of each cluster)
+     - A sub-slice without A records whose far boundary is cut then offers four A records that it
+       does not hold, and the fix-up joins them with the next lane's B records. Such a boundary
+       follows a B run that fills the sub-slice. The bench's only such run spilled five records
+       into the next sub-slice, so that boundary overflowed and the false pairs were dropped.
+     - ``B run over a sub-slice`` in the ``carries`` run and the directed case
+       ``b_run_fills_sub_slice``
 
-The cluster's own sign-off run, which uses the same bench with the cluster as ``dut.u_cluster_0``,
-leaves two more survivors in ``join_lane.sv``: a constant bit in the trailing-run count
-(``run_length > CARRY_MAX ? CARRY_OVER : run_length``) and ``carry_has_records`` stuck at 0 in the
-carry state machine. Why the bench misses them has not been analysed yet, and each needs a better
-test.
+The ``key compare`` jobs are 32 one-tile jobs. Job n holds two probes in every lane, for bits
+p = (lane - n) mod 16 and p + 16. A probe uses keys k and k + 1, where k ends in a 0 and p ones.
+It is sent as A k, A k + 1 and B k + 1 in jobs 0 to 15, and as A k, B k and A k + 1 in jobs 16 to
+31, so its pair is emitted only if the lane orders two heads that first differ at bit p, with A
+below B or above it. The 32 jobs probe every bit in every lane in both orders. The ``carries`` run
+adds a B run, and then an A run, that fill one sub-slice and spill one to four records into the
+next, once in every lane. The ``overflow`` run adds a job with runs of five to eight A records at
+boundaries 1 to 16 and of five to nine B records at boundaries 17 to 32, each against one to four
+records on the other side, so that every lane holds an overflowing run of each side.
+
+Three mutants survive:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Why no check at the ports sees it
+   * - ``collector.sv``: ``fixup_turn`` stuck at 0 (top)
+     - While all four clusters offer joined records, a fix-up pair waits until one of them runs
+       dry, instead of taking every second beat. The same records leave with the same status
+       beat, only in other beats, and the interface leaves that order free. The workload's figure is
+       unchanged, and the other runs end between 2% earlier and 9% later, partly because their
+       random stimulus follows the timing.
+   * - ``window_buffer.sv``: ``blocked[4]`` stuck at 0 in the pick hold of B bank 0 (top)
+     - A pick that lost the bank to a beat write is made afresh in the next cycle instead of
+       being held. Beat writes alternate bank pairs every cycle, so a reader alone on the bank can
+       lose every time, but only until the window fills and the writes stop. The output is the
+       same, and the workload takes 214.9 cycles per 1,024 steps instead of 215.1.
+   * - ``join_lane.sv``: ``carry_has_records`` stuck at 0 in the logic of ``carry_req`` (cluster)
+     - Equivalent at the engine's ports, as argued below.
+
+The first two change only when a record leaves, so the unit benches check them instead.
+``collector_tb`` fails when the fix-up is passed over twice between two of its pairs while
+``m_tready`` was high in the cycle before, because the beat register then has room and the
+collector owes the fix-up the next turn. ``window_buffer_tb`` gives one reader at a time one bank
+of the side that is written at full rate, with no probes, and fails when a reader waits more than
+four cycles for its grant. Both benches fail on these two mutants and pass on the RTL. You run them
+with Verilator, with ``tb/unit/cells.sv`` as the model of the clock gate cell:
+
+.. code-block:: text
+
+   verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --Mdir build/unit/collector_tb \
+     --top-module collector_tb tb/unit/cells.sv rtl/mj_pkg.sv rtl/clock_gate.sv \
+     rtl/collector.sv tb/unit/collector_tb.sv
+   build/unit/collector_tb/Vcollector_tb
+
+   verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --Mdir build/unit/window_buffer_tb \
+     --top-module window_buffer_tb tb/unit/cells.sv sim/macros/fakeram_256x128.v rtl/mj_pkg.sv \
+     rtl/clock_gate.sv rtl/window_bank.sv rtl/window_buffer.sv tb/unit/window_buffer_tb.sv
+   build/unit/window_buffer_tb/Vwindow_buffer_tb
+
+The ``carry_has_records`` mutant changes only ``carry_req``, and only in a lane that sends a B
+carry with records and then an A carry. It raises the A carry's request when the B carry's header
+is sent, while the lane still sends the B records, instead of after the last of them. The fix-up
+serves one transfer at a time. It set ``transfer_busy`` when it granted the B carry, and clears it
+only when the last B record arrives, at least four cycles after the lane has left ``CARRY_REC``
+(the lane's output register, its queue, the cluster's arbiter, the collector's buffer and its item
+register). Grants then pause for two cycles, and the next grant is picked from the requests of the
+cycle after the transfer ended. By then the lane on the RTL raises the same request with the same
+side and tag, so every grant and every output of the engine is unchanged. Only the cluster's own
+``coll_req`` port shows the early request, and the bench sees no port of the cluster. All eleven
+runs give the same job timings, cycle for cycle, with and without the mutant.
 
 Four-state reset check
 ----------------------

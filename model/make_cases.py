@@ -144,6 +144,14 @@ def build_jobs():
     keys.fill_to(8 * SUB_SLICE_STEPS + 10)
     add("one_side_overflow", keys.a_keys, keys.b_keys)
 
+    # B run that fills sub-slice 3 and ends in sub-slice 4, so boundary 4 is cut with no A record
+    # on its left and two B records on its right
+    keys = layout("b_run_fills_sub_slice")
+    keys.fill_to(3 * SUB_SLICE_STEPS - 1)
+    keys.group(1, SUB_SLICE_STEPS + 2)
+    keys.fill_to(5 * SUB_SLICE_STEPS + 20)
+    add("b_run_fills_sub_slice", keys.a_keys, keys.b_keys)
+
     # Runs that straddle tile boundaries (boundary 16 of one tile, 0 of the next)
     keys = layout("tile_boundary_runs")
     keys.fill_to(TILE_STEPS - 4)

@@ -169,6 +169,16 @@ def test_empty_group_overflows():
     assert result.status.overflow
 
 
+def test_empty_side_at_cut_boundary():
+    # A 100 x 1 at step 63 and B 100 x 66 from step 64: boundary 1 overflows with 64 B records,
+    # and boundary 2 is cut with no A record on its left, so it adds no pair and no overflow
+    a_records = relation(list(range(1, 64)) + [100], 0)
+    b_records = relation([100] * 66, 1000)
+    result = join_job(FULL_MASK, 0, a_records, b_records)
+    assert result.records == []
+    assert result.status == Status(64, 66, 0, 1, True, False)
+
+
 def test_boundary_without_equal_keys():
     a_records = relation(list(range(0, 128, 2)), 0)
     b_records = relation(list(range(1, 128, 2)), 1000)
@@ -358,6 +368,7 @@ def test_cases_file_configuration_sequence():
     ("five_each_overflow", True, False, 1),
     ("four_each_exact", False, False, 1),
     ("one_side_overflow", True, False, 1),
+    ("b_run_fills_sub_slice", True, False, 1),
     ("tile_boundary_runs", False, False, 3),
     ("two_boundary_runs", True, False, 2),
     ("run_30x30", False, False, 4),

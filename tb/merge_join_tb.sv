@@ -235,6 +235,25 @@ module merge_join_tb;
       group(count_a, count_b);
     endfunction
 
+    // Place keys k and k + 1 that differ first at one bit, as A k, A k + 1 and B k + 1 or as
+    // A k, B k, A k + 1, so the pair exists only if the lane orders A and B heads that differ there
+    function void probe(int bit_index, bit a_above);
+      logic [32:0] low;
+      logic [32:0] next;
+      low = (33'd1 << bit_index) - 33'd1;
+      next = ({1'b0, key} & ~((low << 1) | 33'd1)) | low;
+      if (next <= {1'b0, key})
+        next = next + (33'd2 << bit_index);
+      if (next + 33'd1 > 33'h0_FFFF_FFFF)
+        exhausted = 1'b1;
+      key = next[31:0];
+      a.push_back({$urandom(), key});
+      a.push_back({$urandom(), key + 32'd1});
+      b.push_back({$urandom(), a_above ? key : key + 32'd1});
+      key = key + 32'd1;
+      steps += 3;
+    endfunction
+
     // Random groups with equal-key runs of up to run_max records per side
     function void random_runs(int target, int run_max, int duplicate_pct);
       while (steps < target) begin
@@ -965,6 +984,54 @@ module merge_join_tb;
     return plan;
   endfunction
 
+  // Key compares at every bit
+  // Job n probes bits (lane - n) mod 16 and that bit plus 16 in every lane, with A's head below B's
+  // for n < 16 and above it from 16 on, so 32 one-tile jobs cover every bit, lane and order once.
+  function automatic plan_t compare_plan(int job);
+    plan_t plan;
+    int lanes;
+    int low_bit;
+    plan = new();
+    plan.key = 0;
+    lanes = TILE_STEPS / SUB_STEPS;
+    for (int lane = 0; lane < lanes; lane++) begin
+      low_bit = (lane - job % lanes + lanes) % lanes;
+      plan.pad_to(lane * SUB_STEPS + 20);
+      plan.probe(low_bit, job >= lanes);
+      plan.pad_to(lane * SUB_STEPS + 40);
+      plan.probe(low_bit + lanes, job >= lanes);
+    end
+    plan.pad_to(TILE_STEPS);
+    return plan;
+  endfunction
+
+  // One side's run fills a sub-slice and cuts both its boundaries, once in every lane
+  // The run starts with one record in the sub-slice before and ends with 1 to 4 in the one after,
+  // so one of the two boundaries is cut with no record on one side and at most four on the other.
+  function automatic plan_t full_slice_plan(bit b_run);
+    plan_t plan;
+    int slices[$];
+    int spill;
+    int lanes;
+    plan = new();
+    lanes = TILE_STEPS / SUB_STEPS;
+    for (int s = 1; s < lanes; s += 2)
+      slices.push_back(s);
+    for (int s = lanes + 2; s < 2 * lanes; s += 2)
+      slices.push_back(s);
+    slices.push_back(2 * lanes);
+    foreach (slices[n]) begin
+      spill = n % CARRY_MAX + 1;
+      plan.pad_to(slices[n] * SUB_STEPS - 1);
+      if (b_run)
+        plan.group(1, SUB_STEPS + spill);
+      else
+        plan.group(SUB_STEPS + 1, spill);
+    end
+    plan.pad_to((2 * lanes + 2) * SUB_STEPS + 50);
+    return plan;
+  endfunction
+
   // Workload
   // Identical unique key sets at full rate, with jobs queued while the 20,000-cycle window lasts.
   function automatic plan_t workload_plan(int tiles);
@@ -1043,6 +1110,10 @@ module merge_join_tb;
       plan.group_inside(0, $urandom_range(2, 12));
     end
     void'(send_job("one-sided runs", plan, options));
+
+    // keys that differ first at each bit, in every lane
+    for (int n = 0; n < 32; n++)
+      void'(send_job($sformatf("key compare %0d", n), compare_plan(n), options));
     wait_jobs("duplicates");
   endtask
 
@@ -1078,6 +1149,10 @@ module merge_join_tb;
 
     // dense small runs anywhere
     void'(send_job("dense small runs", random_plan(4000, 4, 70), options));
+
+    // a sub-slice of B records alone, then of A records alone, in every lane
+    void'(send_job("B run over a sub-slice", full_slice_plan(1'b1), options));
+    void'(send_job("A run over a sub-slice", full_slice_plan(1'b0), options));
     wait_jobs("carries");
   endtask
 
@@ -1118,6 +1193,20 @@ module merge_join_tb;
     plan.group(5, 1);
     plan.pad_to(TILE_STEPS + 300);
     void'(send_job("overflow at a tile edge", plan, options));
+
+    // over four A records at boundaries 1 to 16, then over four B records at 17 to 32, with the
+    // other side's run of one to four, so every lane holds each side's run of over four
+    plan = new();
+    for (int n = 0; n < 32; n++) begin
+      int count_a;
+      int count_b;
+      count_a = n < 16 ? CARRY_MAX + 1 + n % 4 : 1 + n % CARRY_MAX;
+      count_b = n < 16 ? 1 + n % CARRY_MAX : CARRY_MAX + 1 + n % 5;
+      plan.pad_to((n + 1) * SUB_STEPS - count_a);
+      plan.group(count_a, count_b);
+    end
+    plan.pad_to(33 * SUB_STEPS + 30);
+    void'(send_job("overflow in every lane", plan, options));
     wait_jobs("overflow");
   endtask
 

@@ -267,6 +267,29 @@ module collector_tb;
 
   assign fixup_idle = pair_queue.size() == 0 && !transfer_open && pair_delay == 0;
 
+  // Check that the fix-up is passed over at most once between two of its pairs taken
+  // With m_tready high at the last edge the beat register has room, so a fix-up pair that is
+  // not taken lost to four cluster records, and the collector owes the fix-up the next turn.
+  logic m_tready_q = 1'b0;
+  int   fix_passed = 0;
+  int   fix_contended = 0;
+
+  always @(posedge clk) begin
+    if (!rst) begin
+      if (fix_valid && fix_ready) begin
+        fix_passed = 0;
+      end else if (fix_valid && m_tready_q) begin
+        fix_passed++;
+        fix_contended++;
+        if (fix_passed > 1) begin
+          $display("ERROR: fix-up passed over %0d times without a pair taken", fix_passed);
+          errors++;
+        end
+      end
+      m_tready_q = m_tready;
+    end
+  end
+
   // check every beat leaving the port
   always @(posedge clk) begin
     if (!rst) begin
@@ -393,7 +416,11 @@ module collector_tb;
       $display("ERROR: no beat carried %0d records", BEAT_RECS);
       errors++;
     end
-    $display("collector: %0d fix-up pairs taken", fix_records);
+    $display("collector: %0d fix-up pairs taken, %0d passed over once", fix_records, fix_contended);
+    if (fix_contended == 0) begin
+      $display("ERROR: the clusters never kept a fix-up pair waiting, so its turn went unchecked");
+      errors++;
+    end
     if (errors == 0)
       $display("PASS collector_tb");
     else

@@ -8,6 +8,8 @@ module window_buffer_tb;
   localparam int CYCLES = 8000;
   localparam int TARGET = 3000;
   localparam int STREAM = 3000;
+  localparam int RETRY_CYCLES = 300;
+  localparam int RETRY_WAIT = 4;
   localparam int BEAT_W = BEAT_RECS * REC_W;
   localparam int WORD_W = 2 * REC_W;
 
@@ -102,6 +104,10 @@ module window_buffer_tb;
   int grants [GLANES];
   int probe_pct = 90;
   bit streaming = 1'b0;
+  bit retrying = 1'b0;
+  int retry_side = 0;
+  int retry_bank = 0;
+  int retry_reader = 0;
 
   task automatic fail(input string what);
     errors++;
@@ -208,7 +214,9 @@ module window_buffer_tb;
 
     // advance free slowly, and now and then not at all, so the window fills
     for (int s = 0; s < 2; s++) begin
-      if (phase % 2 == 0 && $urandom_range(3) == 0 && oldest[s] < count[s] - 8)
+      if (retrying)
+        oldest[s] = (count[s] > 64) ? count[s] - 64 : 0;
+      else if (phase % 2 == 0 && $urandom_range(3) == 0 && oldest[s] < count[s] - 8)
         oldest[s] = oldest[s] + $urandom_range(8);
       free[s] <= oldest[s];
     end
@@ -216,11 +224,14 @@ module window_buffer_tb;
     // present the next beat of each side
     for (int s = 0; s < 2; s++) begin
       if (!(wr_valid[s] && !wr_ready[s])) begin
-        wr_valid[s] <= !last_sent[s] && $urandom_range(3) != 0;
+        if (retrying)
+          wr_valid[s] <= s == retry_side;
+        else
+          wr_valid[s] <= !last_sent[s] && $urandom_range(3) != 0;
         wr_data[s] <= {$urandom(), $urandom(), $urandom(), $urandom(), $urandom(), $urandom(),
                        $urandom(), $urandom()};
-        wr_nrec[s] <= (count[s] >= TARGET) ? 3'($urandom_range(4)) : 3'd4;
-        wr_last[s] <= count[s] >= TARGET;
+        wr_nrec[s] <= (count[s] >= TARGET && !retrying) ? 3'($urandom_range(4)) : 3'd4;
+        wr_last[s] <= count[s] >= TARGET && !retrying;
       end
     end
 
@@ -236,7 +247,13 @@ module window_buffer_tb;
     // Keep every reader busy with a random record below written, or, when streaming, with
     // the next word of its own side, as a lane reader fetches.
     for (int g = 0; g < GLANES; g++) begin
-      if (streaming && !req_on[g]) begin
+      if (retrying) begin
+        if (g == retry_reader && !req_on[g] && count[retry_side] >= 40) begin
+          req_on[g] = 1'b1;
+          req_b[g] = retry_side;
+          req_rec[g] = ((count[retry_side] - 32) & ~7) | (2 * retry_bank);
+        end
+      end else if (streaming && !req_on[g]) begin
         req_on[g] = 1'b1;
         req_b[g] = g % 2;
         req_rec[g] = (req_rec[g] | 1) + 1;
@@ -326,6 +343,32 @@ module window_buffer_tb;
     job_release = 1'b0;
     if (written[0] != 0 || written[1] != 0 || ended[0] || ended[1])
       fail("job release did not clear the counts");
+
+    // Give one reader at a time one bank of the side that is written at full rate, with no
+    // probes. Writes alternate bank pairs every cycle, so a pick that lost its bank to a write
+    // must be held for the next cycle, because a pick made afresh can lose every time.
+    probe_pct = 0;
+    for (int s = 0; s < 2; s++) begin
+      count[s] = 0;
+      oldest[s] = 0;
+      last_sent[s] = 1'b0;
+    end
+    retrying = 1'b1;
+    for (int k = 0; k < 2 * BANKS; k++) begin
+      retry_side = k / BANKS;
+      retry_bank = k % BANKS;
+      retry_reader = (3 * k + 1) % GLANES;
+      repeat (20) @(posedge clk);
+      longest_wait = 0;
+      grants[retry_reader] = 0;
+      repeat (RETRY_CYCLES) @(posedge clk);
+      $display("window_buffer_tb: reader %0d alone on side %0d bank %0d: %0d grants, longest wait %0d",
+               retry_reader, retry_side, retry_bank, grants[retry_reader], longest_wait);
+      if (longest_wait > RETRY_WAIT)
+        fail($sformatf("a reader waited %0d cycles while reader %0d read side %0d bank %0d under full-rate writes",
+                       longest_wait, retry_reader, retry_side, retry_bank));
+    end
+    retrying = 1'b0;
 
     if (errors == 0)
       $display("window_buffer_tb: PASS");
