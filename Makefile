@@ -192,3 +192,5 @@ cluster-views: cluster-view-lef cluster-view-slow cluster-view-typical cluster-v
 
 -include flow/top/top.mk
 include mk/checks.mk
+include mk/scan.mk
+include mk/targets.mk
