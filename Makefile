@@ -194,3 +194,5 @@ cluster-views: cluster-view-lef cluster-view-slow cluster-view-typical cluster-v
 include mk/checks.mk
 include mk/scan.mk
 include mk/targets.mk
+include mk/flat_timing.mk
+include mk/signoff.mk
