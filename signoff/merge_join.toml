@@ -4,7 +4,8 @@ patience = 3
 
 [files]
 synth = "build/merge_join/synth.v"
-odb = "build/merge_join/place.odb"
+odb = "build/merge_join/final.odb"
+gds = "build/merge_join/final.gds"
 
 [[mode]]
 name = "func"
@@ -30,13 +31,16 @@ model = ["sim/macros/fakeregfile_128x64.v"]
 [[macro]]
 name = "join_cluster"
 lef = "build/join_cluster/views/join_cluster.lef"
+gds = "build/join_cluster/final.gds"
+report = "build/signoff/join_cluster/report.json"
 lib = { slow = "build/join_cluster/views/join_cluster_slow.lib", typical = "build/join_cluster/views/join_cluster_typical.lib", fast = "build/join_cluster/views/join_cluster_fast.lib" }
 
-# Scan ports in functional mode, where scan_enable keeps three quarters of the period for its tree
+# Scan ports in functional mode. The clusters take scan_enable a quarter period after their own
+# registers' clock, so the top's port takes a tenth and leaves the rest to the wires to them.
 [[timing.port]]
 name = "scan_enable"
 modes = ["func"]
-input_ns = [0.0, 0.235]
+input_ns = [0.0, 0.094]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
 

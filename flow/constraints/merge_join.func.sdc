@@ -70,9 +70,10 @@ set_input_delay {*}$join_outside -min 0 $join_scan_in
 set_output_delay {*}$join_outside -max $scan_budget $join_scan_out
 set_output_delay {*}$join_outside -min 0 $join_scan_out
 
-# Leave scan_enable free, so that the flow also repairs shift paths, with three quarters of the
-# period for its tree to every scan flop, clock gate and cluster
-set enable_budget [expr {$clk_period / 4}]
+# Leave scan_enable free, so that the flow also repairs shift paths. The clusters take it at their
+# pins a quarter period after their registers' clock, so the port gets a tenth of the period and
+# the wires from the port to the clusters the rest.
+set enable_budget [expr {$clk_period / 10}]
 set_input_delay {*}$join_outside -max $enable_budget [get_ports scan_enable]
 set_input_delay {*}$join_outside -min 0 [get_ports scan_enable]
 
@@ -89,9 +90,10 @@ set_output_delay {*}$fabric_outside -max [expr {$fabric_period / 2}] $fabric_sca
 set_output_delay {*}$fabric_outside -min 0 $fabric_scan_out
 
 # scan_enable counts from clk_join, so its paths into the fabric stages cross to clk_fabric. The
-# enable is static in functional operation, so those paths are bounded by the join period without
-# a hold check.
-set_max_delay -ignore_clock_latency $clk_period -from [get_ports scan_enable] -to [get_clocks clk_fabric]
+# enable is static in functional operation, so those paths get a bound without a hold check. The
+# bound is two join periods, because the input delay still counts from the join registers' clock
+# arrival (about half a period after the tree), which -ignore_clock_latency leaves in.
+set_max_delay -ignore_clock_latency [expr {2 * $clk_period}] -from [get_ports scan_enable] -to [get_clocks clk_fabric]
 set_false_path -hold -from [get_ports scan_enable] -to [get_clocks clk_fabric]
 
 # rst_join_n is asynchronous and reaches only the first stage of its synchronizer

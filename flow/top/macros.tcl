@@ -18,13 +18,28 @@ if {[llength $clusters] != 4} {
   error "macros: expected 4 join_cluster instances, found [llength $clusters]"
 }
 lassign [master_size join_cluster] cluster_w cluster_h
-set east_x [expr {$die_w - $edge - $cluster_w}]
 set north_y [expr {$die_h - $edge - $cluster_h}]
-set sites [list [list $edge $edge R0] [list $east_x $edge R0] [list $edge $north_y MX] [list $east_x $north_y MX]]
-foreach inst $clusters site $sites {
+set west_sites [list [list $edge $edge R0] [list $edge $north_y MX]]
+foreach inst [list [lindex $clusters 0] [lindex $clusters 2]] site $west_sites {
   lassign $site x y orient
   puts "macros: $inst at ($x, $y) $orient"
   place_macro -macro_name $inst -location [list $x $y] -orientation $orient
+}
+
+# Put the east pair one channel east of the west pair
+# place_macro snaps each cluster to its tracks, so step west until the channel is no wider
+# than planned.
+set west_edge [um [[[$block findInst [lindex $clusters 0]] getBBox] xMax]]
+set east_x [expr {$west_edge + $channel_w}]
+foreach inst [list [lindex $clusters 1] [lindex $clusters 3]] y [list $edge $north_y] orient {R0 MX} {
+  set x $east_x
+  while 1 {
+    place_macro -macro_name $inst -location [list $x $y] -orientation $orient
+    set channel [expr {[um [[[$block findInst $inst] getBBox] xMin]] - $west_edge}]
+    if {$channel <= $channel_w + 1e-6} break
+    set x [expr {$x - 0.048}]
+  }
+  puts [format "macros: %s at (%.3f, %.3f) %s, channel %.3f um" $inst $x $y $orient $channel]
 }
 
 # Put the bank row in the middle of the spine

@@ -94,3 +94,57 @@ top-early: top-place
 .PHONY: top-picture
 top-picture: top-place
 	openroad -python -exit flow/top/picture.py $(TOP_BUILD)/place.odb $(TOP_BUILD)/place.png
+
+# ------------------------------------------------------------------------------
+# Top: clock tree to the final database
+# Stages after the tree time the slow and fast corners in one session, each with the cluster's
+# view of that corner.
+
+CLUSTER_VIEWS ?= $(CLUSTER_BUILD)/views
+TOP_BACKEND := flow/top/backend.tcl flow/top/corners.tcl $(CLUSTER_VIEWS)/join_cluster_slow.lib \
+	$(CLUSTER_VIEWS)/join_cluster_fast.lib
+
+define top_backend_stage
+.PHONY: top-$(1)
+top-$(1): top-$(2)
+	@$$(STAGE) $(1) $$(TOP_BUILD)/$(1).stamp $$(TOP_BUILD)/logs/$(1).log \
+	  $$(TOP_BUILD)/$(2).stamp flow/top/$(1).tcl $$(TOP_INPUTS) $$(TOP_BACKEND) $(3) -- \
+	  env $$(TOP_ENV) CLUSTER_VIEWS=$$(CLUSTER_VIEWS) $$(OPENROAD) flow/top/$(1).tcl
+endef
+
+$(eval $(call top_backend_stage,cts,place,flow/common/scan.tcl))
+$(eval $(call top_backend_stage,repair,cts))
+$(eval $(call top_backend_stage,global_route,repair,flow/top/routing.tcl))
+$(eval $(call top_backend_stage,fill,global_route))
+$(eval $(call top_backend_stage,route,fill,flow/top/routing.tcl))
+$(eval $(call top_backend_stage,extract,route))
+$(eval $(call top_backend_stage,eco,extract,flow/top/routing.tcl))
+$(eval $(call top_backend_stage,final,eco))
+
+# Stream the final DEF with the platform's KLayout setup, the cluster's GDS merged in
+# The .lyt names its LEFs relative to the DEF's folder, so it is generated for that folder,
+# from a run-time copy of the technology LEF. The lane memories have no layout.
+CLUSTER_GDS ?= $(CLUSTER_BUILD)/final.gds
+
+.PHONY: top-gds top-gds-run
+top-gds: top-final
+	@$(STAGE) gds $(TOP_BUILD)/gds.stamp $(TOP_BUILD)/logs/gds.log $(TOP_BUILD)/final.stamp $(CLUSTER_GDS) -- \
+	  $(MAKE) --no-print-directory top-gds-run TOP_BUILD=$(TOP_BUILD)
+
+top-gds-run:
+	mkdir -p $(TOP_BUILD)/gds
+	cp $(call kit_value,TECH_LEF) $(TOP_BUILD)/gds/klayout_tech.lef
+	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py \
+	  --template $(call kit_value,KLAYOUT_TECH_FILE) \
+	  --output $(TOP_BUILD)/gds/klayout.lyt \
+	  --lef-files $(TOP_BUILD)/gds/klayout_tech.lef $(call kit_value,SC_LEF) $(call kit_value,ADDITIONAL_LEFS) $(CLUSTER_LEF) \
+	  --reference-dir $(TOP_BUILD)
+	GDS_ALLOW_EMPTY='fakeregfile.*' klayout -zz \
+	  -rd design_name=merge_join \
+	  -rd in_def=$(TOP_BUILD)/final.def \
+	  -rd in_files="$(call kit_value,GDS_FILES) $(abspath $(CLUSTER_GDS))" \
+	  -rd seal_file= \
+	  -rd out_file=$(TOP_BUILD)/final.gds \
+	  -rd tech_file=$(TOP_BUILD)/gds/klayout.lyt \
+	  -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py

@@ -1,0 +1,48 @@
+# Merge-join top settings from the clock tree on
+
+# Clock tree
+# A clock gate drives at most one leaf net's worth of registers, so that it is clocked with
+# the registers' leaf buffers rather than a subtree ahead of them.
+set gate_max_registers 32
+# The platform's clock wire estimate is M2-like (51 ohm/um), while the tree runs on M5 and up.
+set clock_rc_layer M5
+set cts_root_buffer BUFx12_ASAP7_75t_R
+set cts_buffers {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
+set memory_clock_pins {clk}
+set memory_clock_buffer BUFx12_ASAP7_75t_R
+set memory_masters {fakeram_256x128 fakeram7_128x64}
+
+# The clusters' clock pins hang on a tree of their own from the clk_join port: a root buffer
+# on the die's centre line and a leaf buffer beside each cluster's pin. The register tree is
+# then delayed, or the cluster tree, until the clusters' registers (pin arrival plus the view's
+# mean insertion delay) and the top's registers are within the balance tolerance.
+set cluster_clock_pin clk_join
+set port_buffer BUFx16f_ASAP7_75t_R
+set cluster_root_buffer BUFx16f_ASAP7_75t_R
+set cluster_leaf_buffer BUFx12_ASAP7_75t_R
+set balance_buffer BUFx4_ASAP7_75t_R
+
+# The clusters' registers are clocked this much after the top's, in ps. The cluster takes
+# scan_enable at its pin by a quarter period after its own registers' clock, as the top takes it
+# at its port, so the wires from the port to the clusters need this skew. The spine's paths to
+# and from the clusters have both ends registered and keep their half period.
+set cluster_register_offset 80.0
+
+# scan_enable reaches the clusters on a branch of its own, a driver at the port and a buffer
+# beside each cluster's pin
+set enable_port scan_enable
+set enable_root_buffer BUFx16f_ASAP7_75t_R
+set enable_leaf_buffer BUFx12f_ASAP7_75t_R
+set balance_tolerance 10.0
+set balance_max_buffers 12
+
+# Timing repair after the tree
+# Repeaters every 80 um keep the wires across the spine and out to the clusters fast.
+# The hold margin covers the flow's estimate against sign-off's extraction.
+set max_wire_length 80
+set hold_margin 8
+set setup_margin 0
+set repair_tns_percent 100
+
+# Routing
+set detail_route_iterations 64

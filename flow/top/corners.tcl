@@ -1,0 +1,56 @@
+# Merge-join top slow and fast corners
+
+# Read the slow and fast libraries with the cluster's view of each corner, the memories'
+# typical view in both
+proc read_corner_libs {} {
+  define_corners slow fast
+  foreach {name kit_corner view} {slow WC slow fast BC fast} {
+    foreach lib [concat $::kit(${kit_corner}_NLDM_LIB_FILES) $::kit(ADDITIONAL_LIBS)] {
+      read_liberty -corner $name $lib
+    }
+    read_liberty -corner $name [file join $::env(CLUSTER_VIEWS) join_cluster_$view.lib]
+  }
+}
+
+# Open a stage after the tree at both corners
+# The SDC is read once the tree is marked as built, so that the port budgets count from the
+# registers' mean clock arrival.
+proc open_clocked_stage {name} {
+  read_corner_libs
+  read_db $::build/$name.odb
+  source $::kit(SET_RC_TCL)
+  set_wire_rc -clock -layer $::clock_rc_layer
+  set_routing_layers -signal $::signal_layers -clock $::clock_layers
+  set ::clock_tree_built 1
+  read_sdc $::env(SDC)
+  set_propagated_clock [all_clocks]
+  set_max_fanout $::max_fanout [current_design]
+  set_dont_use [lmap cell $::kit(DONT_USE_CELLS) {
+    if {$cell in {SDF* ICG*}} continue
+    set cell
+  }]
+}
+
+# Setup and hold at each corner, the tree and the worst paths
+proc report_corners {label} {
+  set file $::build/reports/$label.timing.txt
+  set out [open $file w]
+  foreach corner {slow fast} {
+    set setup [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] max]]
+    set hold [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] min]]
+    set line [format "%s %s setup %.1f ps, hold %.1f ps" $label $corner $setup $hold]
+    puts $line
+    puts $out $line
+  }
+  set line [format "%s tns %.1f ps" $label [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
+  puts $line
+  puts $out $line
+  close $out
+  report_tns -digits 1 >> $file
+  report_clock_skew -setup -digits 1 >> $file
+  report_clock_skew -hold -digits 1 >> $file
+  report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 >> $file
+  report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} -digits 1 >> $file
+  report_check_types -max_slew -max_capacitance -max_fanout -violators >> $file
+  puts "$label timing report: $file"
+}

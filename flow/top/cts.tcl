@@ -1,0 +1,415 @@
+# Merge-join top clock trees
+
+source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] backend.tcl]
+source [file join [file dirname [info script]] .. common open.tcl]
+source [file join [file dirname [info script]] .. common scan.tcl]
+source [file join [file dirname [info script]] query.tcl]
+
+read_cluster_lib
+open_stage place
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set_wire_rc -clock -layer $clock_rc_layer
+
+# Split every clock gate with more registers than a leaf net takes
+# The tree builder puts a gate at the end of the register tree and builds a subtree below it,
+# so the gate's clock runs ahead of its registers' by the subtree's depth and its enable loses
+# that time. Copies of the gate, each driving one group of nearby registers, need no subtree.
+proc split_groups {sinks limit} {
+  if {[llength $sinks] <= $limit} {
+    return [list $sinks]
+  }
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set index [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set sorted [lsort -real -index $index $sinks]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_groups [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+    [split_groups [lrange $sorted $half end] $limit]]
+}
+
+set gates 0
+set copies 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![string match ICG* [$master getName]]} continue
+  set output [[$inst findITerm GCLK] getNet]
+  set sinks {}
+  foreach iterm [$output getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} continue
+    lassign [scan_centre [[$iterm getInst] getBBox]] x y
+    lappend sinks [list $iterm $x $y]
+  }
+  set groups [split_groups $sinks $gate_max_registers]
+  if {[llength $groups] < 2} continue
+  incr gates
+  set inputs {}
+  foreach pin {CLK ENA SE} {
+    dict set inputs $pin [[$inst findITerm $pin] getNet]
+  }
+  foreach group [lrange $groups 1 end] {
+    incr copies
+    set copy [odb::dbInst_create $block $master [$inst getName]_copy_$copies]
+    dict for {pin net} $inputs {
+      [$copy findITerm $pin] connect $net
+    }
+    set net [odb::dbNet_create $block [$output getName]_copy_$copies]
+    $net setSigType CLOCK
+    [$copy findITerm GCLK] connect $net
+    set xs 0.0
+    set ys 0.0
+    foreach sink $group {
+      lassign $sink iterm x y
+      $iterm disconnect
+      $iterm connect $net
+      set xs [expr {$xs + $x}]
+      set ys [expr {$ys + $y}]
+    }
+    $copy setLocation [expr {int($xs / [llength $group] * $dbu)}] [expr {int($ys / [llength $group] * $dbu)}]
+    $copy setPlacementStatus PLACED
+  }
+  set xs 0.0
+  set ys 0.0
+  foreach sink [lindex $groups 0] {
+    lassign $sink iterm x y
+    set xs [expr {$xs + $x}]
+    set ys [expr {$ys + $y}]
+  }
+  $inst setLocation [expr {int($xs / [llength [lindex $groups 0]] * $dbu)}] [expr {int($ys / [llength [lindex $groups 0]] * $dbu)}]
+}
+puts "cts: split $gates clock gates, $copies copies added"
+global_connect
+detailed_placement
+
+# Take the memories' and the clusters' clock pins off the clocks
+# The tree builder puts macros on a tree of their own, clocked apart from the registers that
+# they talk to. The memories join the register tree after it is built; the clusters get a tree
+# of their own, early by their own insertion delay (design review R13).
+set memories {}
+set clusters {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {$master in $memory_masters} {
+    foreach pin $memory_clock_pins {
+      set iterm [$inst findITerm $pin]
+      set net [$iterm getNet]
+      $iterm disconnect
+      lappend memories [list $inst $pin $net]
+      puts "cts: [$inst getName]/$pin off [$net getName]"
+    }
+  } elseif {$master eq "join_cluster"} {
+    set iterm [$inst findITerm $cluster_clock_pin]
+    set net [$iterm getNet]
+    $iterm disconnect
+    lappend clusters [list $inst $net]
+    puts "cts: [$inst getName]/$cluster_clock_pin off [$net getName]"
+  }
+}
+if {[llength $memories] != 9 || [llength $clusters] != 4} {
+  error "cts: expected 9 memory and 4 cluster clock pins, found [llength $memories] and [llength $clusters]"
+}
+
+# Remove the buffers that placement's repair put on the clock ports' wires
+# Left in, they would stand ahead of the trees' roots and add their delay to every register.
+foreach port {clk_join clk_fabric} {
+  set buffers {}
+  set queue [list [[$block findBTerm $port] getNet]]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm getIoType] eq "INPUT" && [string match BUF* [[$inst getMaster] getName]]} {
+        lappend buffers [$inst getName]
+        lappend queue [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  puts "cts: [llength $buffers] buffers on $port's wires before the tree"
+  if {[llength $buffers]} {
+    remove_buffers {*}$buffers
+  }
+}
+
+# Build the register trees of clk_join and clk_fabric
+clock_tree_synthesis \
+  -root_buf $cts_root_buffer \
+  -buf_list $cts_buffers \
+  -sink_clustering_enable \
+  -repair_clock_nets
+
+# Find the leaf nets of the ungated register tree with the net that drives each leaf buffer
+proc ungated_leaves {root} {
+  set leaves {}
+  set queue [list [list $root NULL]]
+  while {[llength $queue]} {
+    lassign [lindex $queue 0] net parent
+    set queue [lrange $queue 1 end]
+    if {$net eq "NULL"} continue
+    set registers 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} continue
+      set master [[[$iterm getInst] getMaster] getName]
+      if {[string match BUF* $master]} {
+        lappend queue [list [[[$iterm getInst] findITerm Y] getNet] $net]
+      } elseif {[string match SDFH* $master]} {
+        incr registers
+      }
+    }
+    if {$registers && $parent ne "NULL"} {
+      lappend leaves [list $net $parent]
+    }
+  }
+  return $leaves
+}
+
+proc driver_centre {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT"} {
+      return [scan_centre [[$iterm getInst] getBBox]]
+    }
+  }
+  error "cts: [$net getName] has no driver"
+}
+
+proc label_of {name} {
+  regsub -all {[^A-Za-z0-9_]+} $name _ label
+  return $label
+}
+
+# Put a new buffer on the core side of a macro's pin, or at a point, and legalize it later
+proc place_buffer {buffer x y} {
+  $buffer setLocation [expr {int($x * $::dbu)}] [expr {int($y * $::dbu)}]
+  $buffer setPlacementStatus PLACED
+}
+
+proc new_buffer {master name input output_name} {
+  set buffer [odb::dbInst_create $::block [[ord::get_db] findMaster $master] $name]
+  set net [odb::dbNet_create $::block $output_name]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm Y] connect $net
+  return [list $buffer $net]
+}
+
+# Hang each memory clock pin on a new buffer beside the nearest leaf buffer's own
+# The new buffer shares the leaf buffer's input net, so the memory sees as many stages as the
+# registers next to it.
+set leaves [ungated_leaves [[$block findBTerm clk_join] getNet]]
+puts "cts: [llength $leaves] ungated leaf nets on clk_join"
+foreach memory $memories {
+  lassign $memory inst pin old
+  set iterm [$inst findITerm $pin]
+  lassign [scan_centre [$iterm getBBox]] px py
+  set best ""
+  foreach leaf $leaves {
+    lassign [driver_centre [lindex $leaf 0]] x y
+    set distance [expr {abs($x - $px) + abs($y - $py)}]
+    if {$best eq "" || $distance < [lindex $best 0]} {
+      set best [list $distance {*}$leaf]
+    }
+  }
+  lassign $best distance leaf parent
+  set label [label_of [$inst getName]]
+  lassign [new_buffer $memory_clock_buffer clkbuf_memory_${label}_$pin $parent clknet_memory_${label}_$pin] buffer net
+  $iterm connect $net
+  set box [$inst getBBox]
+  if {[$inst getOrient] in {MY R180}} {
+    set x [expr {[um [$box xMax]] + $macro_halo}]
+  } else {
+    set x [expr {[um [$box xMin]] - $macro_halo - [um [[$buffer getMaster] getWidth]]}]
+  }
+  place_buffer $buffer $x $py
+  puts [format "cts: %s/%s on %s from %s, leaf driver %.1f um away" [$inst getName] $pin [$net getName] [$parent getName] $distance]
+}
+
+# Drive the port's wires with a strong buffer at the pin
+# The port's own driver is weak, and both trees start from the pin.
+set port_net [[$block findBTerm clk_join] getNet]
+set loads {}
+foreach iterm [$port_net getITerms] {
+  lappend loads [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+}
+lassign [scan_centre [[$block findBTerm clk_join] getBBox]] px py
+insert_buffer -buffer_cell $port_buffer -net [$port_net getName] -load_pins $loads \
+  -buffer_name clkbuf_port_clk_join -net_name clknet_port_clk_join -location [list $px $py]
+set port_net [[[[lindex [[[$block findBTerm clk_join] getNet] getITerms] 0] getInst] findITerm Y] getNet]
+$port_net setSigType CLOCK
+puts "cts: clk_join port buffered onto [$port_net getName]"
+
+# Give the clusters a tree of their own from the port: a root buffer on the die's centre line,
+# halfway between the cluster rows, and a leaf buffer beside each cluster's pin
+lassign [die_size] die_w die_h
+lassign [new_buffer $cluster_root_buffer clkbuf_cluster_root $port_net clknet_cluster_root] root_buffer root_net
+place_buffer $root_buffer [expr {$die_w / 2}] [expr {$die_h / 2}]
+foreach cluster $clusters {
+  lassign $cluster inst old
+  set label [label_of [$inst getName]]
+  set iterm [$inst findITerm $cluster_clock_pin]
+  lassign [new_buffer $cluster_leaf_buffer clkbuf_cluster_$label $root_net clknet_cluster_$label] buffer net
+  $iterm connect $net
+  lassign [scan_centre [$iterm getBBox]] px py
+  set box [$inst getBBox]
+  set y [expr {$py > [um [$box yMin]] + 1.0 ? [um [$box yMax]] + 1.0 : [um [$box yMin]] - 1.0 - [um [[$buffer getMaster] getHeight]]}]
+  place_buffer $buffer $px $y
+  puts [format "cts: %s/%s on %s at (%.1f, %.1f)" [$inst getName] $cluster_clock_pin [$net getName] $px $y]
+}
+global_connect
+detailed_placement
+
+# The cluster view's mean insertion delay at this corner, midway between its shortest and
+# longest clock tree path to a rising edge
+proc view_insertion {lib_file} {
+  set text [read [set stream [open $lib_file]]]
+  close $stream
+  set found {}
+  foreach side {min max} {
+    set pattern [string map [list SIDE $side] {timing_type : SIDE_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)}]
+    if {![regexp $pattern $text -> value]} {
+      error "cts: no ${side}_clock_tree_path in $lib_file"
+    }
+    dict set found $side $value
+  }
+  return [expr {([dict get $found min] + [dict get $found max]) / 2}]
+}
+set cluster_insertion [view_insertion $::env(CLUSTER_LIB)]
+
+# Mean rising arrival at the clusters' pins, in ps
+proc cluster_pin_arrival {} {
+  set times {}
+  foreach inst [instances_of join_cluster] {
+    set pin [get_pins $inst/$::cluster_clock_pin]
+    set vertex [lindex [$pin vertices] 0]
+    dict for {clock corners} [::clock_arrival::at_vertex $vertex rise 1] {
+      dict for {corner seconds} $corners {
+        lappend times [sta::time_sta_ui $seconds]
+      }
+    }
+  }
+  if {[llength $times] != 4} {
+    error "cts: expected an arrival at each of 4 cluster pins, found [llength $times]"
+  }
+  return [list [expr {[tcl::mathop::+ {*}$times] / 4.0}] [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+}
+
+# Clusters' registers against the top's registers and the planned offset, in ps: positive when
+# the clusters are early
+proc balance {} {
+  set ::clock_tree_built 1
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  set top [mean_clock_arrival clk_join]
+  lassign [cluster_pin_arrival] pin pin_min pin_max
+  set clusters [expr {$pin + $::cluster_insertion}]
+  return [list [expr {$top + $::cluster_register_offset - $clusters}] $top $pin $pin_min $pin_max $clusters]
+}
+
+# The net on the port that feeds the register tree's root
+proc register_root_loads {} {
+  set loads {}
+  foreach iterm [$::port_net getITerms] {
+    if {[$iterm getIoType] eq "INPUT" && [[$iterm getInst] getName] ne $::cluster_head} {
+      lappend loads [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+  }
+  return $loads
+}
+
+# Delay whichever side is early with buffers in front of its root, one at a time
+set cluster_head clkbuf_cluster_root
+lassign [balance] difference top pin pin_min pin_max clusters
+puts [format "cts: top registers %.1f ps, cluster pins %.1f ps (%.1f to %.1f), cluster registers %.1f ps, off the planned %.1f ps by %.1f ps" \
+  $top $pin $pin_min $pin_max $clusters $cluster_register_offset $difference]
+set added 0
+while {abs($difference) > $balance_tolerance && $added < $balance_max_buffers} {
+  incr added
+  if {$difference < 0} {
+    set loads [register_root_loads]
+    set side register
+  } else {
+    set loads [list $cluster_head/A]
+    set side cluster
+  }
+  set name clkbuf_balance_${side}_$added
+  set heads [lmap iterm [$port_net getITerms] {[$iterm getInst] getName}]
+  insert_buffer -buffer_cell $balance_buffer -net [$port_net getName] -load_pins $loads \
+    -buffer_name $name -net_name clknet_balance_${side}_$added
+  set new [[lindex [lmap iterm [$port_net getITerms] {
+    if {[[$iterm getInst] getName] ni $heads} {set iterm} else continue
+  }] 0] getInst]
+  [[$new findITerm Y] getNet] setSigType CLOCK
+  if {$side eq "cluster"} {
+    set cluster_head [$new getName]
+  }
+  set heads [lmap iterm [$port_net getITerms] {[$iterm getInst] getName}]
+  detailed_placement
+  set before $difference
+  lassign [balance] difference top pin pin_min pin_max clusters
+  puts [format "cts: %s delayed by %s, difference %.1f ps" $side $name $difference]
+  if {($before < 0) != ($difference < 0) && abs($difference) > abs($before)} {
+    puts "cts: the last buffer overshoots, the previous balance stands closer"
+  }
+}
+if {abs($difference) > $balance_tolerance} {
+  puts [format "cts: WARNING clusters and top registers still %.1f ps apart after %d buffers" $difference $added]
+}
+
+# Remove the buffers that drove only a pin that moved to a new net
+proc remove_dead_buffers {net} {
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] eq "INPUT"} return
+      set driver [$iterm getInst]
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} return
+    set input [[$driver findITerm A] getNet]
+    puts "cts: [$driver getName] drove nothing once its pin moved"
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    set net $input
+  }
+}
+
+# Give scan_enable a branch of its own to the clusters
+set enable_net [[$block findBTerm $enable_port] getNet]
+lassign [scan_centre [[$block findBTerm $enable_port] getBBox]] px py
+lassign [new_buffer $enable_root_buffer enablebuf_cluster_root $enable_net enable_cluster_root] root_buffer root_net
+$root_net setSigType SIGNAL
+place_buffer $root_buffer $px [expr {min(max($py, 1.0), $die_h - 1.0)}]
+foreach inst [instances_of join_cluster] {
+  set iterm [[$block findInst $inst] findITerm $enable_port]
+  set old [$iterm getNet]
+  $iterm disconnect
+  remove_dead_buffers $old
+  set label [label_of $inst]
+  lassign [new_buffer $enable_leaf_buffer enablebuf_cluster_$label $root_net enable_cluster_$label] buffer net
+  $net setSigType SIGNAL
+  $iterm connect $net
+  lassign [scan_centre [$iterm getBBox]] x y
+  set box [[$block findInst $inst] getBBox]
+  set y [expr {$y > [um [$box yMin]] + 1.0 ? [um [$box yMax]] + 1.0 : [um [$box yMin]] - 1.0 - [um [[$buffer getMaster] getHeight]]}]
+  place_buffer $buffer $x $y
+  puts [format "cts: %s/%s on %s at (%.1f, %.1f)" $inst $enable_port [$net getName] $x $y]
+}
+detailed_placement
+
+set file [open $build/reports/cts.balance.txt w]
+foreach {key value} [list top_register_arrival_ps $top cluster_pin_arrival_ps $pin cluster_pin_min_ps $pin_min \
+  cluster_pin_max_ps $pin_max cluster_insertion_ps $cluster_insertion cluster_register_arrival_ps $clusters \
+  planned_offset_ps $cluster_register_offset difference_ps $difference balance_buffers $added] {
+  puts $file "$key [format %.1f $value]"
+}
+close $file
+
+check_placement -verbose
+report_checks -path_delay max -format full_clock_expanded -group_path_count 2 -digits 1 \
+  > $build/reports/cts.clock_paths.txt
+report_clock_skew -setup -digits 1
+report_clock_skew -hold -digits 1
+report_timing_summary cts
+report_cell_mix cts
+
+save_stage cts

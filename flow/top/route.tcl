@@ -1,0 +1,24 @@
+# Merge-join top detailed route
+
+source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] backend.tcl]
+source [file join [file dirname [info script]] .. common open.tcl]
+source [file join [file dirname [info script]] routing.tcl]
+
+read_db $build/fill.odb
+set_top_routing_layers
+
+# Route on the guides of the global route, up to M7
+detailed_route \
+  -top_routing_layer M7 \
+  -droute_end_iter $detail_route_iterations \
+  -output_drc $build/reports/route.drc.rpt \
+  -verbose 1
+
+# Check antennas and opens
+check_antennas -report_file $build/reports/route.antenna.txt
+if {![design_is_routed]} {
+  error "route: unrouted nets remain"
+}
+
+save_stage route

@@ -1,0 +1,10 @@
+# Merge-join top routing layers
+
+# The router extends a block's top obstruction (the clusters' M6) to the last layer of the
+# routing range, which would close M7 over the clusters. The range runs to M8 with no capacity
+# on it, and the detailed router stops at M7.
+proc set_top_routing_layers {} {
+  set_routing_layers -signal M2-M8 -clock M4-M8
+  set_global_routing_layer_adjustment $::signal_layers $::grt_adjustment
+  set_global_routing_layer_adjustment M8 1.0
+}
