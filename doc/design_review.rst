@@ -4,7 +4,7 @@ Design review
 The plan was reviewed against the hand-off requirements before design work started, by working
 concrete cases through it. Each row gives the failing case, its severity, the fix now in the
 specification, and the test or run that covers it. Rows R1 to R13 come from the review of the
-plan, rows C1 to C4 from a second reading of the plan, and rows D1 to D6 were found while the
+plan, rows C1 to C4 from a second reading of the plan, and rows D1 to D9 were found while the
 specification and the units were written. Serious findings would have failed a requirement or
 made the block unbuildable.
 
@@ -161,3 +161,26 @@ made the block unbuildable.
      - Not fixed. The return paths were halved and unqualified resets removed; a smaller
        collector buffer needs the cluster's credit count changed and the cluster hardened again.
      - ``signoff/pending`` (size), runs/top_synth.rst
+   * - D7
+     - The cluster was signed off taking ``scan_enable`` at its pin a quarter period after its
+       registers' clock, and the top's port had the same quarter, so nothing was left for the
+       wires from the port to the clusters: ``scan_enable`` into every cluster failed by 100 to
+       150 ps once the tree was built.
+     - serious
+     - The top's port takes a tenth of the period, and the clusters' registers are clocked 80 ps
+       after the spine's. Flat timing still reads -42.7 ps into one cluster's clock gate at SS
+       with placement parasitics.
+     - runs/top_cts.rst, ``make flat-timing``
+   * - D8
+     - The tree builder clocks each clock gate at the end of the register tree with a subtree below
+       it, so a gate's enable loses about 200 ps and the collector's pack gate failed by 209 ps.
+     - serious
+     - Gates with more than 32 registers are split into copies clocked at the leaves.
+     - runs/top_cts.rst
+   * - D9
+     - Every south pin's wire crosses a cluster on M7 alone, and the buses between the centre and
+       the outer banks cross the inner banks on M6 alone; the top's global route overflowed.
+     - serious
+     - Pins stand four tracks apart and M4 to M7 keep no capacity margin, which took the
+       overflow from 26,435 to 3,323. The rest, on M6 along the south edge, is open.
+     - runs/top_route.rst, ``signoff/pending`` (routing)

@@ -405,8 +405,8 @@ to the job list, you regenerate it from the top of the checkout:
 The script prints one line per job and rewrites the file byte for byte from fixed seeds. A model
 test fails when the file in the checkout differs from what the script would write.
 
-You read the file with ``$readmemh`` into a ``logic [63:0]`` array of 65,536 words, which is more
-than it holds. Lines that begin with ``//`` are comments. Word 0 is the number of jobs, and the jobs
+The file holds at most 65,536 words, a limit that the model tests hold it to, and the bench reads
+it with ``$readmemh`` into a ``logic [63:0]`` array of 2^20 words. Lines that begin with ``//`` are comments. Word 0 is the number of jobs, and the jobs
 follow in the order below.
 
 .. list-table::
@@ -502,3 +502,45 @@ current and agree with the model.
 The brute-force comparison is also run on two broken models (ties to B, and overflow from three
 records a side), and it must report a difference for each. A limit of five records still gives an
 exact join, so that broken model is checked against the hand-worked 5 x 5 job instead.
+
+Checks beside sign-off
+----------------------
+
+Three scripts of the project check what the sign-off command does not, and ``make signoff`` runs
+them after both levels' sign-off. Each has a self-test on bad inputs, run by ``make
+signoff-self-tests``, which passes only when every bad input fails.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - What it does
+     - Bad inputs of its self-test
+   * - ``make scan-shift``
+     - Traces every chain from ``scan_in[k]`` to ``scan_out[k]`` in the final netlist of each level,
+       with its length and inversion, then shifts a pseudo-random pattern through all chains at
+       once in Icarus, with cell models that ``scripts/scan_shift/cell_models.py`` writes from the
+       kit's Liberty, and fails on a chain that does not return it, a chain over 400 flops, a
+       scan flop on no chain or an unknown value.
+     - a chain cut at one flop's scan input, and one flop bypassed
+   * - ``make flat-timing``
+     - Links the top and the cluster's final netlists in ``sta``, reads each copy's parasitics with
+       ``read_spef -path``, and times both modes at SS, TT and FF. It reports slack across the
+       cluster boundary and the clock arrival at both levels' registers, and fails on negative
+       slack, unannotated nets or unconstrained endpoints.
+     - a 400 ps period, parasitics read into an instance that does not exist, one copy's
+       parasitics left out
+   * - ``make targets-check``
+     - Measures cluster utilization, the channels between the clusters, the SLVT share, the chain
+       lengths, the placed cell count against 117,000 and the macro count on both levels'
+       databases.
+     - limits tightened and loosened, a widened channel, a chain ending on a synchronizer, a
+       missing bank, joined chains, a cluster without its memories, a missing or truncated
+       database
+
+The scan shift simulation has no delays, so hold on the scan path is left to timing sign-off, and
+it compares 64 bits of each chain's output after the longest chain has filled. It clocks
+``clk_join`` and ``clk_fabric`` together, so a chain that crossed domains would pass; none does.
+Flat timing applies the lane memories' 10% derate itself, because the top's constraints hold
+only the memories that the top contains.
+

@@ -99,3 +99,39 @@ detailed routing.
      - 0
      - 0
      - 3,106.2 um2, 52.7%, 21,059 cells
+   * - ``top_cts`` (stock gates, scan_enable at 235 ps)
+     - top
+     - clock tree, repair
+     - -168.9 ps
+     - -397.5 ns
+     - +9.3 ps SS, +5.3 ps FF
+     -
+     -
+     - scan_enable and gated enables failing
+   * - ``top_cts`` (gates split, budgets split)
+     - top
+     - clock tree, repair
+     - -2.7 ps
+     - -14.2 ps
+     - +8.3 ps SS, +6.2 ps FF
+     -
+     -
+     - 79,675 cells
+   * - ``top_route`` (25% margin, first placement)
+     - top
+     - global route (stopped after 50 min)
+     -
+     -
+     -
+     - 84,384 before iterating
+     -
+     -
+   * - ``top_route`` (pins 4 tracks apart, 0% on M4-M7)
+     - top
+     - clock tree, repair, global route trial
+     - -0.4 ps
+     - -0.6 ps
+     - +19.2 ps SS, +5.3 ps FF
+     - 3,323 after 10 iterations
+     -
+     - 79,590 cells, 163,826 with the clusters

@@ -80,3 +80,7 @@ and left 79,675 cells, 3.7% of them SLVT.
 
 OpenROAD's own skew report counts the cluster pins as sinks, so it reads 319 ps between a cluster
 pin and a spine register; the skew across both levels' registers is read by ``make flat-timing``.
+
+``top_repair.png`` shows the repaired top's cells (blue dots) between the four clusters, with the
+bank columns and the carry memory in the spine, drawn by ``flow/top/picture.py`` from
+``repair.odb`` of the placement with the pins four tracks apart.

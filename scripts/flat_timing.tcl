@@ -140,6 +140,17 @@ set clock_tree_built 1
 read_sdc $env(FLAT_SDC)
 set_propagated_clock [all_clocks]
 result sdc $env(FLAT_SDC)
+
+# Derate the lane memories as the cluster's own constraints do
+# The top's constraints derate only the memories that it holds itself, and the lane memories'
+# Liberty has only a typical view too.
+set lane_memories [get_lib_cells -quiet */fakeregfile_128x64]
+if {[llength $lane_memories] && $env(FLAT_DESIGN) ne "join_cluster"} {
+  set_timing_derate -early -cell_delay 0.90 $lane_memories
+  set_timing_derate -late -cell_delay 1.10 $lane_memories
+  set_timing_derate -late -cell_check 1.10 $lane_memories
+  progress "derated the lane memories by 10%"
+}
 progress "read $env(FLAT_SDC)"
 
 # Count unannotated drivers at each level

@@ -10,7 +10,7 @@ open_clocked_stage repair
 set_top_routing_layers
 
 # Route with no overflow
-global_route -congestion_iterations $grt_iterations -congestion_report_file $build/reports/congestion.rpt -verbose
+global_route -congestion_iterations $grt_congestion_iterations -congestion_report_file $build/reports/congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_corners routed
 

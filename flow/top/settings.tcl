@@ -24,7 +24,9 @@ set grt_adjustment 0.25
 set grt_iterations 10
 
 # Pins
-set pin_spacing_tracks 2
+# The south pins' wires cross the clusters on M7 alone, where the router leaves about three
+# tracks in a gcell, so the pins stand four tracks apart and fill the south edge evenly.
+set pin_spacing_tracks 4
 
 # Power grid
 # M8 and M9 carry power only and are dense, with 1.6 um straps every 4 um. M7 straps reach the

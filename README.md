@@ -15,36 +15,46 @@ all signal pins on the spine-facing top edge), drawn from its GDS by `scripts/la
 
 **Status: not signed off.** The RTL, the testbench and the reference model are complete and pass.
 The join cluster is routed and streamed to GDS, and `signoff run signoff/join_cluster.toml` gives
-**SIGNOFF PASS** on it (28 checks passed, run at commit `dc9a2a3` on the layout built by the flow of
-`fe901ea`). The top is placed with scan on the routed cluster views, within 5% of the period at SS, but has
-no clock tree, routing or sign-off yet. Every open item is listed in `signoff/pending` with its figure.
+**SIGNOFF PASS** on it (28 checks passed, run at commit `dc9a2a3` on the layout built by the flow
+of `fe901ea`). The top has its clock trees (the clusters tapped
+early and balanced 80 ps after the spine's registers) and is repaired at SS and FF within 1 ps of
+the period, but its global route still overflows, so it has no detailed route, GDS or sign-off
+yet. Every open item is listed in `signoff/pending` with its figure. RTL freeze is not declared.
 
 ## Targets and results
 
 Figures name the run that made them: **bench** is `signoff run signoff/merge_join.toml --only
-lock,design,bench,coverage,mutants` at commit `9430690`; **cluster sign-off** is the whole
-`signoff run signoff/join_cluster.toml` (SIGNOFF PASS) on the routed cluster built by the flow of commit
-`fe901ea` (cluster RTL unchanged since `7e10252`); the top's figures come from the records in
-`runs/`.
+lock,design,bench,coverage,mutants` (top) and the mutants of the cluster's own run, on the bench
+of commit `2072839`; **cluster sign-off** is the whole `signoff run signoff/join_cluster.toml`
+(SIGNOFF PASS) on the routed cluster built by the flow of commit `fe901ea` (cluster RTL unchanged
+since `7e10252`); **targets**, **scan shift** and **flat timing** are `make targets-check`,
+`make scan-shift` and `make flat-timing` on the repaired top of the working tree of this README's
+commit (runs/top_route.rst), with placement parasitics at the top; the other top figures come
+from the records in `runs/`.
 
 | Target | Required | Measured | Run | Status |
 |---|---|---|---|---|
 | Throughput, unique keys | <= 224 cycles per 1,024 steps | 215.1 | bench | met |
 | Function, coverage | bench passes; 90% lines and branches | 11 of 11 runs pass; 100% lines, 100% branches | bench | met |
-| Mutants | 85% of 30, 70% of 20 in control | 93% (28 of 30), 95% (19 of 20) | bench | met; 3 survivors here and 2 in the cluster run, listed in doc/verification.rst |
+| Mutants | 85% of 30, 70% of 20 in control | top 93% (28 of 30), 100% (20 of 20); cluster 100% (30 of 30), 95% (19 of 20) | bench | met; 3 survivors argued in doc/verification.rst |
 | Join clock, cluster | 0.943 ns at SS, hold at FF | setup +28.7 ps SS, hold +7.7 ps FF, both modes | cluster sign-off | met |
-| Join clock, top | 0.943 ns at SS | placed with scan: WNS -39.5 ps, TNS -67.8 ps (ideal clocks; 12 endpoints, all on `scan_enable`) | runs/top_place.rst | open (within 5% before the tree) |
+| Join clock, top | 0.943 ns at SS, hold at FF | after tree and repair, placement parasitics: setup -0.4 ps (TNS -0.6 ps), hold +19.2 ps SS, +5.3 ps FF | runs/top_route.rst | open (not routed) |
+| Flat timing across both levels | no negative slack | setup -42.7 ps SS (scan_enable into a cluster gate), hold -1.9 ps FF; clusters' registers 79 ps after the spine's | flat timing | open |
 | Uncertainty, OCV, port budgets | 30/8 ps, 5%, 380/470/450/500 ps | in both levels' SDC; sdc, constrained, exceptions pass | cluster sign-off, top `--early` | met at the cluster |
-| Cluster utilization | 54% | 52.7% routed | cluster sign-off | open (1.3 points low) |
-| Channel between clusters | <= 12 um | 12 um in `flow/top/settings.tcl` | top floorplan | met by construction, not measured |
-| SLVT share | <= 32% of cells | cluster 0.5% (routed); top 3.9% (placed) | cluster final netlist, runs/top_place.rst | met |
-| Scan chains | <= 400 flops | cluster 12 x 342; top 33 x 378-379 (clk_join) and 3 x 342 (clk_fabric) | cluster flow, runs/top_place.rst | met |
+| Cluster utilization | 54% | 52.75% routed | targets | open (1.25 points low) |
+| Channel between clusters | <= 12 um | 12.000 um, both rows | targets | met |
+| SLVT share | <= 32% of cells | cluster 0.47%, top 3.79%, whole 2.08% | targets | met |
+| Scan chains | <= 400 flops, every chain flushes | cluster 12 of 341-342; top 84 of 341-379 (48 through the clusters); every chain returned its pattern | targets, scan shift | met (top on its repaired netlist) |
 | Static IR drop | cluster 0.6%, top 1.8% at virus power | cluster 0.38%; top 1.05% VDD, 1.31% VSS (floorplan, 150 mW estimate) | cluster sign-off, runs/top_early_ir.rst | met at the cluster |
-| Placed cells | about 117,000 | 4 x 21,059 + 68,586 = 152,822 (top before its tree and hold repair) | cluster sign-off, runs/top_place.rst | open |
+| Placed cells | about 117,000 | 79,590 + 4 x 21,059 = 163,826 | targets | open |
 | Top size | 51,000 logic cells in synthesis | 59,852 | runs/top_synth.rst | open |
-| SRAM macros | 25 | 8 + 16 + 1 | RTL | met |
+| SRAM macros | 25 | 8 + 1 at the top, 4 x 4 in the clusters | targets | met |
 | DRC, LVS | clean | cluster 0 markers, LVS clean | cluster sign-off | met at the cluster |
 
+![Repaired top, cells and macros](runs/top_repair.png)
+
+*The repaired top: the four clusters (blue), the bank columns and the carry memory in the spine,
+and the spine's cells, drawn by `flow/top/picture.py`.*
 
 ## Building and testing
 
@@ -65,6 +75,17 @@ and scan targets in `scripts/check_floorplan.py`, and `signoff run --early`), an
 `make help` lists the flow targets of both levels. Each stage writes its database under `build/`
 and is redone when the content of its inputs changes.
 
+The project's own checks beside sign-off are run by
+
+    make signoff
+
+which signs off the cluster and the top with `signoff run`, then runs the four-state reset check
+(`make reset-xcheck`), the scan shift simulation of both final netlists (`make scan-shift`), flat
+timing across the hierarchy in `sta` (`make flat-timing`) and the targets that the command does
+not measure (`make targets-check`), and lists the steps that failed. `make signoff-self-tests`
+shows each own check failing on its bad inputs. Today `make signoff` ends with the top's steps
+failing, because the top has no routed database.
+
 ## Repository
 
 | Folder | Contents |
@@ -75,5 +96,6 @@ and is redone when the content of its inputs changes.
 | `model/` | the Python reference model and the generator of `tests/cases/cases.hex` |
 | `flow/` | synthesis settings, the Tcl stages of both levels, and the constraints by mode |
 | `signoff/` | sign-off configurations, the locked limits and the pending list |
+| `scripts/`, `mk/` | the project's own checks and their make targets |
 | `doc/` | specification, interface, units, verification, integration, design review |
 | `runs/` | the table of runs and a record of each run that decided something |
