@@ -541,6 +541,9 @@ signoff-self-tests``, which passes only when every bad input fails.
 The scan shift simulation has no delays, so hold on the scan path is left to timing sign-off, and
 it compares 64 bits of each chain's output after the longest chain has filled. It clocks
 ``clk_join`` and ``clk_fabric`` together, so a chain that crossed domains would pass; none does.
+The flat-timing cases with a wrong or missing instance path need the top's final netlist and
+parasitics, and fail for the missing files until the top is routed; they were seen to fail for
+their own reason on a netlist and estimated parasitics written from the top after its tree.
 Flat timing applies the lane memories' 10% derate itself, because the top's constraints hold
 only the memories that the top contains.
 
