@@ -55,8 +55,9 @@ few hundred edges along the north edge among the scan pins.
 Open points
 -----------
 
-* The flow's global route stage now runs 30 congestion iterations with these settings. Whether
-  they reach no overflow, and detailed routing, had not been seen when this record was written.
+* The flow's global route stage now runs 30 congestion iterations with these settings. Its first
+  run on the same placement was at iteration 24 after about an hour, with the machine shared, and
+  was stopped before it finished, so whether it reaches no overflow is not known.
 * The south edge's M6 overflow needs the joined stream's pins spread over the whole south edge
   rather than the middle third, or a wider channel between the south clusters, which the
   12 um channel target does not allow. Neither was tried.
