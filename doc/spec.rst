@@ -190,7 +190,10 @@ budget: 520 ps from the west pin to stage 1, 970 ps between the stages and 470 p
 the east pin, each less the uncertainty.
 
 Streams A, B and the output have their pins on the south edge, A's under the A banks, B's under
-the B banks and the output's in the centre, and reach the spine on M7. The fabric bus enters on
+the B banks and the output's in the centre, and reach the spine on M7. The pins on the north and
+south edges stay off the M7 power straps, so that each pin's wire runs straight over its cluster,
+and the channels between the clusters have no cell rows: a cell there would pull the pin wires of
+its row sideways over the clusters, where the top has only M7. The fabric bus enters on
 the west edge and leaves on the east edge. Scan pins are on the north edge.
 
 Clusters route signals on M1 to M6. The top routes signals on M1 to M7. M8 and M9 carry power only.
@@ -269,3 +272,28 @@ Levels and sign-off
 
 The limits files hold the specification's limits and are not edited in this repository. What is
 not met yet is listed in ``signoff/pending`` and ``tb/pending``.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``9430690``, the RTL that both levels' layouts are built from. After
+the freeze an RTL change needs a reason from a report, a review finding or a failing test, and the
+commit that makes it names the reason. The outline at the freeze:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - die (``merge_join``)
+     - 336.582 x 224.4 um
+   * - cluster outline (``join_cluster``)
+     - 162.0 x 51.84 um
+   * - channel between the clusters of a row
+     - 12.000 um
+   * - spine between the cluster rows
+     - 120.15 um (y = 52.11 to 172.26 um)
+
+Two open items could still call for an RTL change, each with its reason on record in
+``signoff/pending``: the top's synthesized size (``merge_join:size:logic_cells``) and the lane
+count that the sizing rule points to (``lanes_sizing``).

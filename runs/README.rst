@@ -135,3 +135,21 @@ detailed routing.
      - 3,323 after 10 iterations
      -
      - 79,590 cells, 163,826 with the clusters
+   * - ``top_route`` (pins off the straps, no rows in the channels)
+     - top
+     - clock tree, repair, global route trial; 30-iteration stage stopped at 27
+     - -0.0 ps
+     -
+     - +10.8 ps SS, +7.4 ps FF
+     - 4,885 before iterating, 2,394 after 10
+     -
+     -
+   * - ``top_route`` (pin buffers in the spine)
+     - top
+     - clock tree, repair, global route trials
+     - -2.3 ps
+     -
+     - +17.8 ps SS, +7.4 ps FF
+     - 4,947 before iterating (placed: 2,289, 2,337 after 10)
+     -
+     - 80,074 cells, 164,310 with the clusters

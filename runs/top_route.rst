@@ -52,13 +52,82 @@ The bank row is clear. What remains is M6 along the die's south edge between x =
 where the joined stream's pins enter over the south clusters and next to their channel, and a
 few hundred edges along the north edge among the scan pins.
 
+Pins off the straps and no rows in the channels
+-----------------------------------------------
+
+The 10-iteration trial above left its overflow on M6 over the south clusters. Two causes were
+read from the database and the congestion report:
+
+* The pin placer put 179 of the 1,334 M7 pins under or beside an M7 power strap, which runs over
+  the clusters from the die edge to the spine. Such a pin's wire can't climb its own track and
+  must jog, and over a cluster M6 has no capacity. ``flow/top/place.tcl`` now closes each strap's
+  span to the pins (``keep_pins_off_straps``). A first margin of one track left pins in gcells
+  that a strap crosses, where the global router has no M7 capacity at all, so the margin is
+  0.6 um, more than a gcell. The pins stand three tracks apart, since four would no longer fit
+  the open edge.
+* 365 of the joined stream's output drivers had been legalized into the south channel between
+  the clusters, the nearest free rows to their pins, so their pin wires ran sideways over the
+  clusters to the channel. The floorplan now has no rows beside the clusters
+  (``remove_cluster_rows`` in ``flow/top/macros.tcl``), and the clock and scan-enable port
+  buffers that the tree stage put at their pins go to the nearest spine row instead.
+
+With both, placement ended at WNS +0.8 ps (ideal clocks), repair at -0.0 ps setup and hold
++10.8 ps SS / +7.4 ps FF, and the global route started from 4,885 overflowing edges instead of
+26,435, with the vertical overflow over the clusters down from 1,011 to 132. Moving the clock
+port's buffer from the pin to the spine's edge put 52 um of trunk in front of it: the spine's
+registers now see their clock at 550.4 ps (was 472.0 ps), the clusters' at 635.3 ps, 85.0 ps
+later (``reports/cts.balance.txt``).
+
+After 10 congestion iterations (trial with ``-allow_congestion``) the overflow was 2,394 edges,
+again on M6 over the south clusters between x = 140 and 200 um and along the north edge. The
+overflowing routes were the joined stream's: from a driver at the spine's south edge, down the
+channel and back west over the cluster in a staircase to the pin, although the pin's own M7
+column over the cluster still had two free tracks (gcell map of the trial). Over a cluster the
+global router leaves four of the nine M7 tracks of a gcell; the five others stay blocked with no
+signal net and no power grid in the database, and only vanish with the cluster instance removed,
+so the reduction comes from the router's handling of the block and was not traced further. The
+flow's 30-iteration global route on this placement was stopped at iteration 27 after an hour,
+at about four minutes an iteration.
+
+Pin buffers in the spine
+------------------------
+
+``flow/top/place.tcl`` now buffers every port (``buffer_ports``, BUFx4f) and moves the buffer of
+each north and south pin into the spine's edge row straight inside its pin, marked do-not-touch,
+so that the pin's net is one straight M7 run over its cluster and every other route has both
+ends in the spine. The flag is cleared at the end of placement, because the repair after the
+tree must be free to put repeaters on the buffers' inner nets (with the flag kept, the tree
+stage's ``repair_design`` stopped with RSZ-3006). 1,277 pins got a buffer in the spine's edge
+rows; 56 inputs that the logic doesn't use have none.
+
+Placement ended at WNS -0.1 ps (TNS -0.2 ps) with ideal clocks; after the tree and repair, setup
+-2.3 ps at SS and hold +17.8 ps SS / +7.4 ps FF with placement parasitics, 80,074 cells, SLVT
+3.87% (``make targets-check`` on ``repair.odb``). Global route trials with
+``-allow_congestion``:
+
+============================================ ============= ==============
+Database                                     0 iterations  10 iterations
+============================================ ============= ==============
+placed, before the tree                      2,289         2,337
+repaired, after the tree                     4,947         see below
+============================================ ============= ==============
+
+Before iterating, every overflowing edge was in the bank row, none over the clusters. After
+10 iterations the overflow was back on M6 over the south clusters (x = 140 to 200 um, y below
+12 um) and along the north edge, now on 256 nets that are mostly the pins' own nets, whose two
+ends stand straight above each other: the router's negotiation moves them sideways over the
+cluster. The gcell map of the earlier trial shows why they have no room: with four M7 tracks
+left to a gcell over a cluster and two to three pins in it, a column keeps one or two free
+tracks at best, and none beside a strap. The pins can't stand further apart, since the south
+edge has 1,167 of them.
+
 Open points
 -----------
 
-* The flow's global route stage now runs 30 congestion iterations with these settings. Its first
-  run on the same placement was at iteration 24 after about an hour, with the machine shared, and
-  was stopped before it finished, so whether it reaches no overflow is not known.
-* The south edge's M6 overflow needs the joined stream's pins spread over the whole south edge
-  rather than the middle third, or a wider channel between the south clusters, which the
-  12 um channel target does not allow. Neither was tried.
-* No detailed route, extraction, GDS or sign-off of the top exists yet.
+* The global route is not free of overflow, so the top has no detailed route, GDS or sign-off.
+  The overflow comes from the router's view of M7 over the clusters (four of nine tracks in a
+  gcell), which the database does not explain: with no signal net and no power grid the five
+  tracks stay blocked, and they go only with the cluster instances. Finding that reduction in
+  the router, or giving the south pins more M7 than a gcell's four tracks, is the next step.
+* The clock port's buffer now stands at the spine's edge, 52 um from the pin, which added
+  78 ps of insertion delay to both clocks' trees at SS.

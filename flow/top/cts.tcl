@@ -179,6 +179,13 @@ proc label_of {name} {
   return $label
 }
 
+# The point in the spine's rows nearest a pin, since the channels between the clusters have no rows
+proc spine_point {x y} {
+  lassign [spine_edges] south north
+  set row_h [um [[[lindex [[ord::get_db_block] getRows] 0] getSite] getHeight]]
+  return [list $x [expr {min(max($y, $south + $::macro_halo), $north - $::macro_halo - $row_h)}]]
+}
+
 # Put a new buffer on the core side of a macro's pin, or at a point, and legalize it later
 proc place_buffer {buffer x y} {
   $buffer setLocation [expr {int($x * $::dbu)}] [expr {int($y * $::dbu)}]
@@ -234,7 +241,7 @@ foreach iterm [$port_net getITerms] {
 }
 lassign [scan_centre [[$block findBTerm clk_join] getBBox]] px py
 insert_buffer -buffer_cell $port_buffer -net [$port_net getName] -load_pins $loads \
-  -buffer_name clkbuf_port_clk_join -net_name clknet_port_clk_join -location [list $px $py]
+  -buffer_name clkbuf_port_clk_join -net_name clknet_port_clk_join -location [spine_point $px $py]
 set port_net [[[[lindex [[[$block findBTerm clk_join] getNet] getITerms] 0] getInst] findITerm Y] getNet]
 $port_net setSigType CLOCK
 puts "cts: clk_join port buffered onto [$port_net getName]"
@@ -378,7 +385,7 @@ set enable_net [[$block findBTerm $enable_port] getNet]
 lassign [scan_centre [[$block findBTerm $enable_port] getBBox]] px py
 lassign [new_buffer $enable_root_buffer enablebuf_cluster_root $enable_net enable_cluster_root] root_buffer root_net
 $root_net setSigType SIGNAL
-place_buffer $root_buffer $px [expr {min(max($py, 1.0), $die_h - 1.0)}]
+place_buffer $root_buffer {*}[spine_point $px $py]
 foreach inst [instances_of join_cluster] {
   set iterm [[$block findInst $inst] findITerm $enable_port]
   set old [$iterm getNet]

@@ -88,7 +88,8 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Cut the rows under the macros with a halo and add taps
+# Remove the rows beside the clusters, cut the rows under the other macros with a halo and add taps
+remove_cluster_rows
 tapcell -distance $tap_distance -tapcell_master $kit(TAP_CELL_NAME) -endcap_master $kit(TAP_CELL_NAME) \
   -halo_width_x $macro_halo -halo_width_y $macro_halo
 

@@ -7,9 +7,12 @@ source [file join [file dirname [info script]] query.tcl]
 read_cluster_lib
 open_stage scan
 
-# Spread the cells, and put the pins next to them within their regions
+# Spread the cells, and put the pins next to them within their regions, off the M7 straps over the
+# cluster rows
 global_placement -skip_io -density $place_density
 source [file join [file dirname [info script]] pin_regions.tcl]
+keep_pins_off_straps M7 bottom $spine_south $pin_strap_margin
+keep_pins_off_straps M7 top [expr {$die_h - $spine_north}] $pin_strap_margin
 place_pins -hor_layers {M4 M6} -ver_layers M7 -min_distance $pin_spacing_tracks -min_distance_in_tracks
 
 # Place again for timing, which pulls the window's bank logic out to the banks at the spine's ends
@@ -17,6 +20,11 @@ set timing_net_weight_max 5
 global_placement -timing_driven -routability_driven -density $place_density \
   -timing_driven_net_weight_max $timing_net_weight_max
 report_timing_summary global_place
+
+# Buffer every port, and put the buffers of the north and south pins straight inside them
+buffer_ports -inputs -outputs -buffer_cell $pin_buffer
+set pin_buffers [pin_buffers_to_spine {clk_join clk_fabric}]
+detailed_placement
 
 # Buffer the long spine wires and repair slew, capacitance and fanout
 estimate_parasitics -placement
@@ -35,6 +43,12 @@ optimize_mirroring
 check_placement -verbose
 report_cell_mix place
 report_timing_summary place
+
+# Free the pin buffers for sizing after placement, and for the repeaters that the later stages put
+# on their inner nets
+foreach buffer $pin_buffers {
+  $buffer setDoNotTouch 0
+}
 save_stage place
 
 # Write the worst paths with their logic depth and the share of their data delay in wires

@@ -24,9 +24,15 @@ set grt_adjustment 0.25
 set grt_iterations 10
 
 # Pins
-# The south pins' wires cross the clusters on M7 alone, where the router leaves about three
-# tracks in a gcell, so the pins stand four tracks apart and fill the south edge evenly.
-set pin_spacing_tracks 4
+# The north and south pins' wires cross the clusters on M7 alone, where the global router finds
+# four free M7 tracks in each 0.57 um gcell and none in a gcell that a strap crosses. So the
+# placement keeps those pins 0.6 um (more than a gcell) off the M7 straps, which closes about 26%
+# of each edge, and three tracks apart, at most three to a gcell, the 1,167 south pins fill about
+# 90% of the rest.
+set pin_spacing_tracks 3
+set pin_strap_margin 0.6
+# Each port's buffer, which for the north and south pins stands straight inside the pin
+set pin_buffer BUFx4f_ASAP7_75t_R
 
 # Power grid
 # M8 and M9 carry power only and are dense, with 1.6 um straps every 4 um. M7 straps reach the
