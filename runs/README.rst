@@ -150,6 +150,6 @@ detailed routing.
      - -2.3 ps
      -
      - +17.8 ps SS, +7.4 ps FF
-     - 4,947 before iterating (placed: 2,289, 2,337 after 10)
+     - 4,947 before iterating, 2,306 after 10 (placed: 2,289, 2,337)
      -
      - 80,074 cells, 164,310 with the clusters

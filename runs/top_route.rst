@@ -109,11 +109,11 @@ Placement ended at WNS -0.1 ps (TNS -0.2 ps) with ideal clocks; after the tree a
 Database                                     0 iterations  10 iterations
 ============================================ ============= ==============
 placed, before the tree                      2,289         2,337
-repaired, after the tree                     4,947         see below
+repaired, after the tree                     4,947         2,306
 ============================================ ============= ==============
 
 Before iterating, every overflowing edge was in the bank row, none over the clusters. After
-10 iterations the overflow was back on M6 over the south clusters (x = 140 to 200 um, y below
+10 iterations, on both databases, the overflow was back on M6 over the south clusters (x = 140 to 200 um, y below
 12 um) and along the north edge, now on 256 nets that are mostly the pins' own nets, whose two
 ends stand straight above each other: the router's negotiation moves them sideways over the
 cluster. The gcell map of the earlier trial shows why they have no room: with four M7 tracks
