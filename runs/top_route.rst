@@ -121,6 +121,46 @@ left to a gcell over a cluster and two to three pins in it, a column keeps one o
 tracks at best, and none beside a strap. The pins can't stand further apart, since the south
 edge has 1,167 of them.
 
+M7 over the clusters: the router's transition-layer rule
+--------------------------------------------------------
+
+The source of the missing M7 tracks is in the global router (OpenROAD 26Q2, ``grt``): after the
+obstructions it finds the "transition layers", those whose default via is wider than 0.8 of the
+track pitch, and halves their capacity over every gcell that a block's obstruction on the layer
+below covers (``adjustTransitionLayers``, meant to leave room near fat vias down into a block).
+M7 is such a layer, and the cluster abstract's M6 obstruction covers the whole cluster, so M7 kept
+4 of its 9 tracks in each gcell over the four clusters. The rule skips an obstruction that lies
+inside one gcell column. Trials on the repaired database of the run above, routed from its DEF
+with a variant of the abstract and only ten signal nets (gcell capacity and blocked tracks of M7
+at y = 22.8 um over a south cluster):
+
+==================================================== ===========================
+Cluster abstract                                     M7 over a cluster
+==================================================== ===========================
+as written (one M6 rectangle)                        9 tracks, 5 blocked
+no M6 obstruction                                    9 tracks, 0 blocked (M6 halved instead)
+M6 in columns ending 1 nm short of each gcell edge   9 tracks, 0 blocked
+==================================================== ===========================
+
+An attempt to cut the master's obstruction inside the database failed: ``odb::dbBox_destroy`` on a
+master's obstruction box leaves it in place without an error, so the cut has to be made in the
+LEF. With all nets and the column abstract, the repaired database routed from 4,785 overflowing
+edges before iterating to 38 after 10 iterations (was 4,947 and 2,306); M7's resources rose from
+1,355,801 to 1,828,854.
+
+The top now reads a routing copy of the abstract, ``build/merge_join/join_cluster.route.lef``,
+written by ``flow/top/cluster_route_lef.py``: the M6 obstruction is cut into 567 columns, each
+ending one database unit (1 nm) short of a gcell boundary of either cluster origin (0.288 and
+174.288 um, gcell 0.57 um). The columns block the same area less slits of 1 nm, narrower than any
+wire or via, and every other layer, pin and obstruction is copied unchanged; the GDS stream still
+names the cluster's own abstract. ``check_cluster_columns`` (``flow/top/query.tcl``) stops the
+macros and global-route stages when a column of a placed cluster crosses a gcell boundary. It
+was run on three inputs: the routing copy (passed, 567 columns), a copy cut for an origin of 0
+(failed: 1,132 columns cross a boundary) and the abstract as written (failed: one M6 rectangle).
+
+A trial with M8 opened to signals, which took the overflow to 186 before iterating and 60 after
+10, is not used: the specification's layers give M8 and M9 to power only.
+
 Open points
 -----------
 

@@ -5,9 +5,11 @@ source [file join [file dirname [info script]] backend.tcl]
 source [file join [file dirname [info script]] .. common open.tcl]
 source [file join [file dirname [info script]] corners.tcl]
 source [file join [file dirname [info script]] routing.tcl]
+source [file join [file dirname [info script]] query.tcl]
 
 open_clocked_stage repair
 set_top_routing_layers
+check_cluster_columns
 
 # Route with no overflow
 global_route -congestion_iterations $grt_congestion_iterations -congestion_report_file $build/reports/congestion.rpt -verbose

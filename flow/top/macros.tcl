@@ -42,6 +42,9 @@ foreach inst [list [lindex $clusters 1] [lindex $clusters 3]] y [list $edge $nor
   puts [format "macros: %s at (%.3f, %.3f) %s, channel %.3f um" $inst $x $y $orient $channel]
 }
 
+# The routing abstract's M6 columns must each fall inside one gcell column at every cluster
+check_cluster_columns
+
 # Put the bank row in the middle of the spine
 lassign [window_banks] a_banks b_banks
 lassign [master_size fakeram_256x128] bank_w bank_h

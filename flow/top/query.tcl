@@ -193,3 +193,50 @@ proc pin_buffers_to_spine {skip} {
   puts "place: [llength $moved] pin buffers moved into the spine's edge rows and kept, $unused unused inputs, $direct ports wired to a cluster"
   return $moved
 }
+
+# Stop unless each M6 obstruction column of the cluster abstract lies inside one gcell column at
+# every cluster instance: the routing copy of the abstract (flow/top/cluster_route_lef.py) is cut
+# for the floorplan's gcell size and cluster origins, and a column across a gcell boundary
+# brings back the global router's halving of M7 over it. Returns the number of columns checked.
+proc check_cluster_columns {} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster join_cluster]
+  set m6 [[ord::get_db_tech] findLayer M6]
+  set tile [$block getGCellTileSize]
+  set x0 [[$block getDieArea] xMin]
+  if {$tile <= 0} {
+    error "check_cluster_columns: no gcell size in the database"
+  }
+  set columns {}
+  foreach box [$master getObstructions] {
+    if {[$box getTechLayer] eq $m6} {
+      lappend columns [list [$box xMin] [$box xMax]]
+    }
+  }
+  if {[llength $columns] < 2} {
+    error "check_cluster_columns: the cluster abstract has [llength $columns] M6 obstruction columns; read the routing copy"
+  }
+  set bad {}
+  foreach inst [$block getInsts] {
+    if {[$inst getMaster] ne $master} {
+      continue
+    }
+    if {[$inst getOrient] ni {R0 MX}} {
+      error "check_cluster_columns: [$inst getName] is [$inst getOrient]; the columns hold for R0 and MX"
+    }
+    set origin [lindex [$inst getOrigin] 0]
+    foreach column $columns {
+      lassign $column a b
+      set first [expr {($origin + $a - $x0) / $tile}]
+      set last [expr {($origin + $b - $x0) / $tile}]
+      if {$first != $last} {
+        lappend bad "[$inst getName]:[um [expr {$origin + $a}]]-[um [expr {$origin + $b}]]"
+      }
+    }
+  }
+  if {[llength $bad] > 0} {
+    error "check_cluster_columns: [llength $bad] M6 columns cross a gcell boundary of [um $tile] um, first [lrange $bad 0 2]; regenerate the routing abstract for these origins"
+  }
+  puts "check_cluster_columns: [llength $columns] columns inside one gcell each at every cluster"
+  return [llength $columns]
+}

@@ -24,11 +24,10 @@ set grt_adjustment 0.25
 set grt_iterations 10
 
 # Pins
-# The north and south pins' wires cross the clusters on M7 alone, where the global router finds
-# four free M7 tracks in each 0.57 um gcell and none in a gcell that a strap crosses. So the
-# placement keeps those pins 0.6 um (more than a gcell) off the M7 straps, which closes about 26%
-# of each edge, and three tracks apart, at most three to a gcell, the 1,167 south pins fill about
-# 90% of the rest.
+# The north and south pins' wires cross the clusters on M7 alone, nine tracks to a 0.57 um gcell
+# (with the routing abstract's M6 columns, flow/top/cluster_route_lef.py) and none in a gcell that
+# a strap crosses. So the placement keeps those pins 0.6 um (more than a gcell) off the M7 straps,
+# which closes about 26% of each edge, and three tracks apart, at most three to a gcell.
 set pin_spacing_tracks 3
 set pin_strap_margin 0.6
 # Each port's buffer, which for the north and south pins stands straight inside the pin

@@ -9,9 +9,15 @@ TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 TOP_SIGNOFF := signoff/merge_join.toml
 CLUSTER_LEF ?= $(CLUSTER_BUILD)/views/join_cluster.lef
 CLUSTER_LIB ?= $(CLUSTER_BUILD)/views/join_cluster_slow.lib
+# The top reads a routing copy of the cluster abstract whose M6 obstruction is cut into columns
+# at the gcell boundaries (0.57 um) of the clusters' x origins (0.288 and 174.288 um); the
+# macros and global_route stages stop if the placed clusters don't match (check_cluster_columns).
+CLUSTER_ROUTE_LEF := $(TOP_BUILD)/join_cluster.route.lef
+CLUSTER_GCELL_DBU := 570
+CLUSTER_ORIGINS_DBU := 288,174288
 TOP_INPUTS := $(TOP_BUILD)/kit.stamp flow/common/open.tcl flow/top/settings.tcl flow/top/query.tcl $(TOP_SDC)
 TOP_ENV := KIT_TCL=$(TOP_BUILD)/kit.tcl BUILD_DIR=$(TOP_BUILD) SDC=$(TOP_SDC) \
-	CLUSTER_LEF=$(CLUSTER_LEF) CLUSTER_LIB=$(CLUSTER_LIB)
+	CLUSTER_LEF=$(CLUSTER_ROUTE_LEF) CLUSTER_LIB=$(CLUSTER_LIB)
 TOP_ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(abspath $(TOP_CONFIG)) WORK_HOME=$(abspath $(TOP_BUILD))/orfs \
 	VERILOG_FILES="$(abspath $(TOP_RTL))" 'DONT_USE_CELLS=$(TOP_DONT_USE)' NUM_CORES=$(THREADS)
@@ -65,7 +71,14 @@ top-$(1): top-$(2)
 	  env $$(TOP_ENV) $$(OPENROAD) flow/top/$(1).tcl
 endef
 
-$(eval $(call top_stage,floorplan,synth,$(CLUSTER_LEF)))
+.PHONY: top-cluster-lef
+top-cluster-lef:
+	mkdir -p $(TOP_BUILD)
+	$(PYTHON) flow/top/cluster_route_lef.py $(CLUSTER_LEF) $(CLUSTER_ROUTE_LEF) \
+	  --tile $(CLUSTER_GCELL_DBU) --origins $(CLUSTER_ORIGINS_DBU)
+
+top-floorplan: top-cluster-lef
+$(eval $(call top_stage,floorplan,synth,$(CLUSTER_ROUTE_LEF)))
 $(eval $(call top_stage,macros,floorplan))
 $(eval $(call top_stage,pins,macros,flow/top/pin_regions.tcl))
 $(eval $(call top_stage,pdn,pins))
