@@ -197,6 +197,11 @@ its row sideways over the clusters, where the top has only M7. The fabric bus en
 the west edge and leaves on the east edge. Scan pins are on the north edge.
 
 Clusters route signals on M1 to M6. The top routes signals on M1 to M7. M8 and M9 carry power only.
+The top's flow reads a routing copy of the cluster abstract whose M6 obstruction is cut into
+columns at the gcell boundaries of the placed clusters (``flow/top/cluster_route_lef.py``): the
+global router halves M7 over a block obstruction on M6 that spans several gcell columns, which
+left four of nine M7 tracks over the clusters for the pins' wires. The columns block the same
+area less slits of 1 nm; the delivered abstract is the cluster's own.
 
 Clock structure
 ---------------

@@ -153,3 +153,21 @@ detailed routing.
      - 4,947 before iterating, 2,306 after 10 (placed: 2,289, 2,337)
      -
      - 80,074 cells, 164,310 with the clusters
+   * - ``top_route`` (cluster M6 in gcell columns, 25% on M2-M3)
+     - top
+     - global route stage, 30 iterations
+     -
+     -
+     -
+     - 138 (GRT-0116)
+     -
+     - 80,074 cells
+   * - ``top_route`` (cluster M6 in gcell columns, 15% on M2-M3)
+     - top
+     - global route without overflow; setup repair; hold repair stopped unfinished
+     - -40.2 ps (global-route parasitics)
+     - -0.2 ns (11 endpoints)
+     - -124.3 ps FF before hold repair
+     - 0 after 22 iterations
+     -
+     - 80,074 cells before the stage's repairs

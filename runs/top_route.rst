@@ -158,16 +158,67 @@ macros and global-route stages when a column of a placed cluster crosses a gcell
 was run on three inputs: the routing copy (passed, 567 columns), a copy cut for an origin of 0
 (failed: 1,132 columns cross a boundary) and the abstract as written (failed: one M6 rectangle).
 
+The flow rebuilt the top from the floorplan on the routing copy: placement and repair came out
+as before (placement WNS -0.1 ps with ideal clocks). Its global-route stage (30 congestion
+iterations, 25% margin on M2 and M3, timing-driven) ran 50 minutes and stopped with GRT-0116:
+
+======= ========= ========= ==========
+Layer   Resource  Demand    Overflow
+======= ========= ========= ==========
+M2      764,192   311,396   0
+M3      1,045,501 425,389   0
+M4      1,072,919 477,862   127
+M5      1,189,739 314,172   1
+M6      1,033,983 470,139   10
+M7      1,828,854 199,888   0
+Total   6,935,188 2,198,846 138
+======= ========= ========= ==========
+
+The congestion report keeps five 2D edges, all horizontal beside the inner west bank
+(x = 100 to 120 um); the rest is layer assignment's M4 in the same columns. M2 stood at 41% of
+its derated capacity, so the next run gives M2 and M3 a margin of 15% instead of 25%
+(``flow/top/routing.tcl``).
+
+With the 15% margin (flow of commit ``77675f0``) the stage's global route ended with no
+overflow after 22 of its 30 congestion iterations, in 25 minutes 41 seconds:
+
+======= ========= =========
+Layer   Resource  Demand
+======= ========= =========
+M2      870,201   350,727
+M3      1,143,085 435,702
+M4      1,072,919 455,597
+M5      1,189,739 276,389
+M6      1,033,983 459,486
+M7      1,828,854 186,318
+Total   7,138,781 2,164,219
+======= ========= =========
+
+Total wire length 1,424,652 um on 81,818 nets. With the global route's parasitics the timing
+fell from the repair stage's figures (setup -2.3 ps SS, hold +7.4 ps FF with placement
+parasitics) to setup -156.8 ps at SS and hold -124.3 ps at FF (``reports/routed.timing.txt``).
+The stage's ``repair_design`` then fixed 102 slew violations (176 buffers) and
+``repair_timing -setup`` took setup to -40.2 ps (11 endpoints, -203 ps TNS; worst at the port
+``scan_out[18]``). 2,495 endpoints missed hold at FF before its hold repair. The worst are the
+scan inputs into the clusters: a ``scan_in`` port goes straight through its port buffer into a
+cluster's ``scan_in``, whose view asks 110.8 ps of hold after its clock pin at FF, and the
+cluster's clock pin sees its edge 72.7 ps after the port budget's reference (350.1 ps against
+277.4 ps), which leaves -124.3 ps.
+
 A trial with M8 opened to signals, which took the overflow to 186 before iterating and 60 after
 10, is not used: the specification's layers give M8 and M9 to power only.
 
 Open points
 -----------
 
-* The global route is not free of overflow, so the top has no detailed route, GDS or sign-off.
-  The overflow comes from the router's view of M7 over the clusters (four of nine tracks in a
-  gcell), which the database does not explain: with no signal net and no power grid the five
-  tracks stay blocked, and they go only with the cluster instances. Finding that reduction in
-  the router, or giving the south pins more M7 than a gcell's four tracks, is the next step.
+* The global route is free of overflow, but the stage's hold repair with the global route's
+  parasitics (2,495 endpoints, worst -124.3 ps at FF on the scan inputs into the clusters) was
+  still in its first pass after more than 30 minutes, single-threaded, when the run was stopped,
+  so the top has no global-route database, detailed route, GDS or sign-off. The scan inputs'
+  misses come from the clusters' clock pins seeing their edge about 73 ps after the port budget's
+  reference; a fix at the ports' buffers (delay cells placed beside them, or the cluster scan
+  inputs taken from a spine register) would take most of that repair off the router's stage.
+* Setup with the global route's parasitics is -40.2 ps after repair, against -2.3 ps with
+  placement parasitics: the placement-stage estimate is optimistic for this top.
 * The clock port's buffer now stands at the spine's edge, 52 um from the pin, which added
   78 ps of insertion delay to both clocks' trees at SS.

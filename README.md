@@ -17,9 +17,12 @@ all signal pins on the spine-facing top edge), drawn from its GDS by `scripts/la
 The join cluster is routed and streamed to GDS, and `signoff run signoff/join_cluster.toml` gives
 **SIGNOFF PASS** on it (28 checks passed, run at commit `dc9a2a3` on the layout built by the flow
 of `fe901ea`). The top has its clock trees (the clusters tapped early and balanced 80 ps after
-the spine's registers) and is repaired at SS and FF within 3 ps of the period, but its global
-route still overflows over the south clusters, so it has no detailed route, GDS or sign-off yet
-(runs/top_route.rst). Every open item is listed in `signoff/pending` with its figure.
+the spine's registers), is repaired at SS and FF within 3 ps of the period with placement
+parasitics, and its global route now ends without overflow (flow of `77675f0`, after the top
+reads a routing copy of the cluster abstract that gives the pins' wires all nine M7 tracks of a
+gcell over the clusters). With the global route's parasitics, setup is -40.2 ps after repair and
+2,495 endpoints missed hold before the hold repair, which did not finish in this run; the top
+has no detailed route, GDS or sign-off yet (runs/top_route.rst). Every open item is listed in `signoff/pending` with its figure.
 
 **RTL freeze** is declared at commit `9430690`, with the die at 336.582 x 224.4 um and the
 cluster outline at 162.0 x 51.84 um (doc/spec.rst, RTL freeze). From here an RTL change needs a
@@ -43,7 +46,7 @@ from the records in `runs/`.
 | Function, coverage | bench passes; 90% lines and branches | 11 of 11 runs pass; 100% lines, 100% branches | bench | met |
 | Mutants | 85% of 30, 70% of 20 in control | top 93% (28 of 30), 100% (20 of 20); cluster 100% (30 of 30), 95% (19 of 20) | bench | met; 3 survivors argued in doc/verification.rst |
 | Join clock, cluster | 0.943 ns at SS, hold at FF | setup +28.7 ps SS, hold +7.7 ps FF, both modes | cluster sign-off | met |
-| Join clock, top | 0.943 ns at SS, hold at FF | after tree and repair, placement parasitics: setup -2.3 ps, hold +17.8 ps SS, +7.4 ps FF | runs/top_route.rst | open (not routed) |
+| Join clock, top | 0.943 ns at SS, hold at FF | placement parasitics after tree and repair: setup -2.3 ps, hold +17.8 ps SS, +7.4 ps FF; global-route parasitics: setup -40.2 ps after repair, hold -124.3 ps FF before hold repair | runs/top_route.rst | open (not routed) |
 | Flat timing across both levels | no negative slack | setup -42.7 ps SS (scan_enable into a cluster gate), hold -1.9 ps FF; clusters' registers 79 ps after the spine's | flat timing | open |
 | Uncertainty, OCV, port budgets | 30/8 ps, 5%, 380/470/450/500 ps | in both levels' SDC; sdc, constrained, exceptions pass | cluster sign-off, top `--early` | met at the cluster |
 | Cluster utilization | 54% | 52.75% routed | targets | open (1.25 points low) |
