@@ -247,15 +247,35 @@ $port_net setSigType CLOCK
 puts "cts: clk_join port buffered onto [$port_net getName]"
 
 # Give the clusters a tree of their own from the port: a root buffer on the die's centre line,
-# halfway between the cluster rows, and a leaf buffer beside each cluster's pin
+# halfway between the cluster rows, a branch buffer on that line straight between each column's
+# two cluster pins, and a leaf buffer beside each cluster's pin. With one root net to all four
+# leaf buffers (about 470 um), the global route's parasitics put the clusters' clock pins 145 ps
+# later than the placement estimate had (runs/top_route.rst); the branches halve each net.
 lassign [die_size] die_w die_h
 lassign [new_buffer $cluster_root_buffer clkbuf_cluster_root $port_net clknet_cluster_root] root_buffer root_net
 place_buffer $root_buffer [expr {$die_w / 2}] [expr {$die_h / 2}]
+set branch_nets [dict create]
+foreach cluster $clusters {
+  lassign $cluster inst old
+  lassign [scan_centre [[$inst findITerm $cluster_clock_pin] getBBox]] px py
+  set side [expr {$px < $die_w / 2 ? "west" : "east"}]
+  if {![dict exists $branch_nets $side]} {
+    lassign [new_buffer $cluster_root_buffer clkbuf_cluster_$side $root_net clknet_cluster_$side] branch branch_net
+    place_buffer $branch $px [expr {$die_h / 2}]
+    dict set branch_nets $side $branch_net
+    puts [format "cts: cluster branch %s at (%.1f, %.1f)" $side $px [expr {$die_h / 2}]]
+  }
+}
+if {[dict size $branch_nets] != 2} {
+  error "cts: expected a west and an east cluster column, found [dict keys $branch_nets]"
+}
 foreach cluster $clusters {
   lassign $cluster inst old
   set label [label_of [$inst getName]]
   set iterm [$inst findITerm $cluster_clock_pin]
-  lassign [new_buffer $cluster_leaf_buffer clkbuf_cluster_$label $root_net clknet_cluster_$label] buffer net
+  lassign [scan_centre [$iterm getBBox]] px py
+  set side [expr {$px < $die_w / 2 ? "west" : "east"}]
+  lassign [new_buffer $cluster_leaf_buffer clkbuf_cluster_$label [dict get $branch_nets $side] clknet_cluster_$label] buffer net
   $iterm connect $net
   lassign [scan_centre [$iterm getBBox]] px py
   set box [$inst getBBox]
