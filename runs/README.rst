@@ -171,3 +171,12 @@ detailed routing.
      - 0 after 22 iterations
      -
      - 80,074 cells before the stage's repairs
+   * - ``top_route`` (cluster clock tree branched)
+     - top
+     - global route without overflow; setup repair; hold repair stopped unfinished
+     - +0.1 ps (global-route parasitics); -0.5 ps at repair
+     - 0
+     - -140.3 ps FF before hold repair; +7.7 ps FF at repair
+     - 0
+     -
+     - 79,474 cells after repair, 163,710 with the clusters

@@ -208,17 +208,41 @@ cluster's clock pin sees its edge 72.7 ps after the port budget's reference (350
 A trial with M8 opened to signals, which took the overflow to 186 before iterating and 60 after
 10, is not used: the specification's layers give M8 and M9 to power only.
 
+Cluster clock branches
+----------------------
+
+The stage's hold repair ran 43 minutes on one thread without printing a second line, and the
+run was stopped. The misses follow from the clusters' clock: with placement parasitics the
+repaired database had ``u_cluster_3/clk_join`` at 205.7 ps at FF against the port budget's
+reference of 261.1 ps (hold +10.4 ps on ``scan_in[8]``), with the global route's parasitics at
+350.1 ps against 277.4 ps. The cluster tree had one root buffer (BUFx16f) driving the four leaf
+buffers beside the cluster pins over about 470 um of wire, which the placement estimate (M5's
+resistance) put far lower than the routed layers do; every input of every cluster then asks
+about 130 ps more hold. ``flow/top/cts.tcl`` now puts a branch buffer on the die's centre line
+straight between each column's two cluster pins (81.3 and 255.3 um), so that the root drives two
+nets of about 90 um and each branch two of about 60 um. After the tree, the balance needed no
+balance buffer (difference 0.2 ps; the spine's registers at 488.9 ps and the clusters' at
+568.6 ps at SS, 80 ps apart as planned), and repair ended at setup -0.5 ps SS, hold +17.8 ps SS
+and +7.7 ps FF with placement parasitics.
+
+The global-route stage on this tree (flow of commit ``a7f903c``) again ended without overflow,
+after 19 minutes 33 seconds (wire length 1,422,940 um). With the global route's parasitics,
+before the stage's repairs, setup was -199.1 ps at SS and hold -60.3 ps at FF, the worst hold
+now inside the spine (into the collector's buffers) rather than into the clusters; the clusters'
+clock pins stood at 287.7 to 292.6 ps against 350.1 ps before. ``repair_design`` fixed 97 slew
+violations (173 buffers) and ``repair_timing -setup`` met setup (WNS +0.1 ps, no violating
+endpoint). The hold repair then started on 1,485 endpoints, worst -140.3 ps with the 8 ps margin
+on a scan input (``u_window.hold[6].word[115]``), and was stopped unfinished when the session's
+time ran out, so the stage saved no database.
+
 Open points
 -----------
 
-* The global route is free of overflow, but the stage's hold repair with the global route's
-  parasitics (2,495 endpoints, worst -124.3 ps at FF on the scan inputs into the clusters) was
-  still in its first pass after more than 30 minutes, single-threaded, when the run was stopped,
-  so the top has no global-route database, detailed route, GDS or sign-off. The scan inputs'
-  misses come from the clusters' clock pins seeing their edge about 73 ps after the port budget's
-  reference; a fix at the ports' buffers (delay cells placed beside them, or the cluster scan
-  inputs taken from a spine register) would take most of that repair off the router's stage.
-* Setup with the global route's parasitics is -40.2 ps after repair, against -2.3 ps with
-  placement parasitics: the placement-stage estimate is optimistic for this top.
-* The clock port's buffer now stands at the spine's edge, 52 um from the pin, which added
+* The global route is free of overflow and setup is met with its parasitics, but the stage's
+  hold repair (1,485 endpoints at FF) had not finished when the run was stopped, so the top has
+  no global-route database, detailed route, GDS or sign-off. The repair runs on one thread with
+  the global route's parasitics, where the first attempt spent 43 minutes without a second
+  report line; fixing most hold misses with placement parasitics and a margin at the repair
+  stage, before the global route, is the next step to try.
+* The clock port's buffer stands at the spine's edge, 52 um from the pin, which added
   78 ps of insertion delay to both clocks' trees at SS.

@@ -17,12 +17,12 @@ all signal pins on the spine-facing top edge), drawn from its GDS by `scripts/la
 The join cluster is routed and streamed to GDS, and `signoff run signoff/join_cluster.toml` gives
 **SIGNOFF PASS** on it (28 checks passed, run at commit `dc9a2a3` on the layout built by the flow
 of `fe901ea`). The top has its clock trees (the clusters tapped early and balanced 80 ps after
-the spine's registers), is repaired at SS and FF within 3 ps of the period with placement
-parasitics, and its global route now ends without overflow (flow of `77675f0`, after the top
-reads a routing copy of the cluster abstract that gives the pins' wires all nine M7 tracks of a
-gcell over the clusters). With the global route's parasitics, setup is -40.2 ps after repair and
-2,495 endpoints missed hold before the hold repair, which did not finish in this run; the top
-has no detailed route, GDS or sign-off yet (runs/top_route.rst). Every open item is listed in `signoff/pending` with its figure.
+the spine's registers), is repaired at SS and FF with placement parasitics (setup -0.5 ps, hold
++17.8 ps SS and +7.7 ps FF), and its global route ends without overflow (flow of `a7f903c`, after
+the top reads a routing copy of the cluster abstract that gives the pins' wires all nine M7
+tracks of a gcell over the clusters). With the global route's parasitics setup is met after
+repair (+0.1 ps); the hold repair of that stage (1,485 endpoints at FF) did not finish in the
+time of this run, so the top has no detailed route, GDS or sign-off yet (runs/top_route.rst). Every open item is listed in `signoff/pending` with its figure.
 
 **RTL freeze** is declared at commit `9430690`, with the die at 336.582 x 224.4 um and the
 cluster outline at 162.0 x 51.84 um (doc/spec.rst, RTL freeze). From here an RTL change needs a
@@ -46,15 +46,15 @@ from the records in `runs/`.
 | Function, coverage | bench passes; 90% lines and branches | 11 of 11 runs pass; 100% lines, 100% branches | bench | met |
 | Mutants | 85% of 30, 70% of 20 in control | top 93% (28 of 30), 100% (20 of 20); cluster 100% (30 of 30), 95% (19 of 20) | bench | met; 3 survivors argued in doc/verification.rst |
 | Join clock, cluster | 0.943 ns at SS, hold at FF | setup +28.7 ps SS, hold +7.7 ps FF, both modes | cluster sign-off | met |
-| Join clock, top | 0.943 ns at SS, hold at FF | placement parasitics after tree and repair: setup -2.3 ps, hold +17.8 ps SS, +7.4 ps FF; global-route parasitics: setup -40.2 ps after repair, hold -124.3 ps FF before hold repair | runs/top_route.rst | open (not routed) |
+| Join clock, top | 0.943 ns at SS, hold at FF | placement parasitics after tree and repair: setup -0.5 ps, hold +17.8 ps SS, +7.7 ps FF; global-route parasitics: setup +0.1 ps after repair, hold -140.3 ps FF before hold repair (unfinished) | runs/top_route.rst | open (not routed) |
 | Flat timing across both levels | no negative slack | setup -42.7 ps SS (scan_enable into a cluster gate), hold -1.9 ps FF; clusters' registers 79 ps after the spine's | flat timing | open |
 | Uncertainty, OCV, port budgets | 30/8 ps, 5%, 380/470/450/500 ps | in both levels' SDC; sdc, constrained, exceptions pass | cluster sign-off, top `--early` | met at the cluster |
 | Cluster utilization | 54% | 52.75% routed | targets | open (1.25 points low) |
 | Channel between clusters | <= 12 um | 12.000 um, both rows | targets | met |
-| SLVT share | <= 32% of cells | cluster 0.47%, top 3.87%, whole 2.13% | targets | met |
+| SLVT share | <= 32% of cells | cluster 0.47%, top 3.81%, whole 2.09% | targets | met |
 | Scan chains | <= 400 flops, every chain flushes | cluster 12 of 341-342; top 84 of 341-379 (48 through the clusters); every chain returned its pattern | targets, scan shift | met (top on its repaired netlist) |
 | Static IR drop | cluster 0.6%, top 1.8% at virus power | cluster 0.38%; top 1.05% VDD, 1.31% VSS (floorplan, 150 mW estimate) | cluster sign-off, runs/top_early_ir.rst | met at the cluster |
-| Placed cells | about 117,000 | 80,074 + 4 x 21,059 = 164,310 | targets | open |
+| Placed cells | about 117,000 | 79,474 + 4 x 21,059 = 163,710 | targets | open |
 | Top size | 51,000 logic cells in synthesis | 59,852 | runs/top_synth.rst | open |
 | SRAM macros | 25 | 8 + 1 at the top, 4 x 4 in the clusters | targets | met |
 | DRC, LVS | clean | cluster 0 markers, LVS clean | cluster sign-off | met at the cluster |
