@@ -226,8 +226,8 @@ balance buffer (difference 0.2 ps; the spine's registers at 488.9 ps and the clu
 and +7.7 ps FF with placement parasitics.
 
 The global-route stage on this tree (flow of commit ``a7f903c``) again ended without overflow,
-after 19 minutes 33 seconds (wire length 1,422,940 um). With the global route's parasitics,
-before the stage's repairs, setup was -199.1 ps at SS and hold -60.3 ps at FF, the worst hold
+after 19 of its 30 congestion iterations and 19 minutes 33 seconds (wire length 1,422,940 um).
+With the global route's parasitics, before the stage's repairs, setup was -199.1 ps at SS and hold -60.3 ps at FF, the worst hold
 now inside the spine (into the collector's buffers) rather than into the clusters; the clusters'
 clock pins stood at 287.7 to 292.6 ps against 350.1 ps before. ``repair_design`` fixed 97 slew
 violations (173 buffers) and ``repair_timing -setup`` met setup (WNS +0.1 ps, no violating
