@@ -235,14 +235,80 @@ endpoint). The hold repair then started on 1,485 endpoints, worst -140.3 ps with
 on a scan input (``u_window.hold[6].word[115]``), and was stopped unfinished when the session's
 time ran out, so the stage saved no database.
 
+Clock nets across the banks
+---------------------------
+
+A scratch run of the stage on the branched tree (same flow, reports of the worst hold paths at
+each step) showed where the -140.3 ps came from. Before the stage's repairs, hold at FF was
+-60.3 ps; after ``repair_design`` and the incremental reroute of what it moved, the worst
+endpoint ``u_window.hold[6].word[74]/SI`` missed by 126.8 ps because its clock gate's clock
+arrived 137 ps later than its neighbour's: the leaf buffer ``clkbuf_leaf_24_clk_join`` (BUFx8)
+took 161.6 ps at FF against 30.0 ps for the next leaf buffer. Its net ran from (208, 97) um to
+four clock gates at x = 178 to 238 um, on both sides of ``u_window.side[1].bank[0]``
+(x = 219.9 to 236.6 um). Over the bank row M4 is blocked by the banks and M6 is full of the buses
+that cross the row, so the global route took the net round the bank's south end (down to
+y = 58 um in the corridor) and back up on M7, three times the direct length. Of 2,215 clock
+nets, 110 had pins on both sides of a memory.
+
+``flow/top/cts.tcl`` now keeps the clock nets of the bank row on one side of each memory:
+
+* A clock gate's registers are split into copies by the side of each memory level with them
+  before the geometric split into groups of 32 (330 gate copies, was 216).
+* After the tree builder, every sink whose leaf buffer lies across a memory (both level with it,
+  on opposite sides of its centre line) moves to the nearest leaf net of the same tree whose
+  buffer is on its side, up to 40 sinks a net. The tree builder's own diameter limit
+  (``-sink_clustering_max_diameter 14``) was tried in a scratch run first and did not keep its
+  merged leaf clusters narrower than a bank (a 22-sink leaf spanned 93 to 119 um), so it is not
+  used.
+* The stage stops if any sink is left across a memory. Run with a limit of 0 sinks a net, so
+  that no sink can move, it stopped as it should: ``cts: 20 sinks remain across a memory from
+  their leaf buffer``.
+
+On the new tree (flow of the commit that adds this section) 20 sinks moved and none stayed across. The scratch script
+that counted the 110 nets, which takes a net's pins' bounding box and so also counts nets with
+pins beyond the row's ends, still finds 46 of 2,508 clock nets spanning a memory: 19 leaf nets
+and the tree's trunk nets (BUFx12 drivers), which are not moved. The balance again needed no buffer (difference -6.3 ps;
+top registers 482.3 ps, cluster registers 568.5 ps at SS), and repair with placement parasitics
+ended at setup +0.8 ps SS, hold +21.6 ps SS and +7.5 ps FF.
+
+Hold repair on the global route's parasitics
+--------------------------------------------
+
+With the global route's own incremental estimate, ``repair_timing -hold`` routes and legalizes
+every change, which is what had kept it in its first pass. The stage now writes the global
+route's parasitics to SPEF (``estimate_parasitics -global_routing -spef_file``), switches the
+estimate to placement and reads the SPEF back for each corner, so that only the nets that the
+repair makes or changes are estimated from placement; the incremental global route afterwards
+routes them. The first run of this order stopped with a segmentation fault in the router
+(``GlobalRouter::addDirtyNet`` from ``detailed_placement``): the hold buffers' nets were made
+while the router was not following the database, and legalizing their buffers then marked nets
+that it did not know. ``global_route -start_incremental`` now comes before the hold repair.
+
+The stage on the new tree (same flow, 8 threads, 23 min 34 s in all):
+
+* Global route without overflow after 18 congestion iterations, wire length 1,421,112 um;
+  M2 40.2%, M3 38.3%, M4 42.5%, M5 22.9%, M6 44.3%, M7 9.9% of capacity.
+* With its parasitics, before repair: setup -90.7 ps at SS (was -199.1 ps on the earlier tree),
+  hold -25.5 ps at SS and -49.1 ps at FF (was -60.3 ps, and -140.3 ps after the earlier tree's
+  incremental reroute).
+* ``repair_design``: 82 slew violations, 140 buffers. ``repair_timing -setup``: 2,254 endpoints
+  to WNS +0.1 ps. Hold repair on the read-back parasitics: 942 endpoints, 1,233 hold buffers,
+  to +8.0 ps with the 8 ps margin.
+* After the incremental global route of the repairs, re-estimated from the global route:
+  setup -54.8 ps at SS (TNS -311.1 ps), hold +19.5 ps SS and +4.5 ps FF; 81,403 top cells,
+  SLVT 3.9% of the top's cells. The worst setup path runs from the port ``m_tready`` into the
+  enable of a copy of the collector's skid-buffer clock gate, whose clock arrives early
+  (341.1 ps against the port budget's 552.7 ps) and whose enable wire has a slew of 197.7 ps;
+  the ECO stage repairs setup again on the routed extraction.
+
 Open points
 -----------
 
-* The global route is free of overflow and setup is met with its parasitics, but the stage's
-  hold repair (1,485 endpoints at FF) had not finished when the run was stopped, so the top has
-  no global-route database, detailed route, GDS or sign-off. The repair runs on one thread with
-  the global route's parasitics, where the first attempt spent 43 minutes without a second
-  report line; fixing most hold misses with placement parasitics and a margin at the repair
-  stage, before the global route, is the next step to try.
+* The top's global-route database now exists (setup -54.8 ps at SS on the global route's
+  parasitics, hold met at both corners); detailed route, ECO, GDS and sign-off follow in
+  ``runs/top_final.rst``.
+* The clock trees' trunk nets still cross the banks, and hold at FF before repair still shows
+  skew of about 100 ps inside one unit (``u_distributor.lane[1].reader``: 245.2 against
+  347.4 ps of clock network delay), which the hold buffers absorb.
 * The clock port's buffer stands at the spine's edge, 52 um from the pin, which added
   78 ps of insertion delay to both clocks' trees at SS.

@@ -4,6 +4,8 @@
 # A clock gate drives at most one leaf net's worth of registers, so that it is clocked with
 # the registers' leaf buffers rather than a subtree ahead of them.
 set gate_max_registers 32
+# A leaf net takes sinks moved off a leaf net across a memory up to this many sinks
+set cts_leaf_max_sinks 40
 # The platform's clock wire estimate is M2-like (51 ohm/um), while the tree runs on M5 and up.
 set clock_rc_layer M5
 set cts_root_buffer BUFx12_ASAP7_75t_R

@@ -30,6 +30,48 @@ proc split_groups {sinks limit} {
     [split_groups [lrange $sorted $half end] $limit]]
 }
 
+# The memories' columns: the bank row takes M6 for the buses that cross it, so a clock net
+# with sinks on both sides of a memory is routed round the row's end. In the global route of
+# the earlier tree such leaf nets came out over 100 ps later than their neighbours at the fast
+# corner, and hold failed by up to 140 ps between registers on either side of a bank
+# (runs/top_route.rst).
+set column_macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $memory_masters} continue
+  set box [$inst getBBox]
+  lappend column_macros [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [$box yMin]] [um [$box yMax]]]
+}
+if {[llength $column_macros] != 9} {
+  error "cts: expected 9 memories for the columns, found [llength $column_macros]"
+}
+
+# The side of each memory that a point lies on, for the memories level with it
+proc column_key {x y} {
+  set key {}
+  foreach macro $::column_macros {
+    lassign $macro cx y0 y1
+    if {$y >= $y0 - $::macro_halo && $y <= $y1 + $::macro_halo} {
+      lappend key [expr {$x > $cx}]
+    } else {
+      lappend key -
+    }
+  }
+  return $key
+}
+
+# Groups of at most the limit, none of them across a memory
+proc column_groups {sinks limit} {
+  set buckets [dict create]
+  foreach sink $sinks {
+    dict lappend buckets [column_key [lindex $sink 1] [lindex $sink 2]] $sink
+  }
+  set groups {}
+  foreach key [lsort [dict keys $buckets]] {
+    lappend groups {*}[split_groups [dict get $buckets $key] $limit]
+  }
+  return $groups
+}
+
 set gates 0
 set copies 0
 foreach inst [$block getInsts] {
@@ -42,7 +84,7 @@ foreach inst [$block getInsts] {
     lassign [scan_centre [[$iterm getInst] getBBox]] x y
     lappend sinks [list $iterm $x $y]
   }
-  set groups [split_groups $sinks $gate_max_registers]
+  set groups [column_groups $sinks $gate_max_registers]
   if {[llength $groups] < 2} continue
   incr gates
   set inputs {}
@@ -139,6 +181,112 @@ clock_tree_synthesis \
   -buf_list $cts_buffers \
   -sink_clustering_enable \
   -repair_clock_nets
+
+# Move every sink that lies across a memory from its leaf buffer onto the nearest leaf net of
+# the same tree whose buffer is on the sink's side. The tree builder clusters sinks without
+# regard to the memories, and its diameter limit does not hold for the merged clusters.
+proc across_memory {x0 y0 x1 y1} {
+  foreach macro $::column_macros {
+    lassign $macro cx bottom top
+    set low [expr {$bottom - $::macro_halo}]
+    set high [expr {$top + $::macro_halo}]
+    if {$y0 >= $low && $y0 <= $high && $y1 >= $low && $y1 <= $high && ($x0 - $cx) * ($x1 - $cx) < 0} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc is_clock_buffer {inst} {
+  return [string match BUF* [[$inst getMaster] getName]]
+}
+
+# The net at the head of the buffer chain above a net: a port's or a clock gate's output
+proc tree_root {net} {
+  while 1 {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] eq "OUTPUT"} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![is_clock_buffer $driver]} {
+      return $net
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+}
+
+proc leaf_sinks {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "INPUT" && ![is_clock_buffer [$iterm getInst]]} {
+      lappend sinks $iterm
+    }
+  }
+  return $sinks
+}
+
+set leaf_nets [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [llength [leaf_sinks $net]] == 0} continue
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT"} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "" || ![is_clock_buffer $driver]} continue
+  dict lappend leaf_nets [[tree_root $net] getName] [list $net {*}[scan_centre [$driver getBBox]]]
+}
+set moved 0
+set stuck 0
+dict for {root leaves} $leaf_nets {
+  foreach leaf $leaves {
+    lassign $leaf net dx dy
+    foreach iterm [leaf_sinks $net] {
+      lassign [scan_centre [[$iterm getInst] getBBox]] sx sy
+      if {![across_memory $dx $dy $sx $sy]} continue
+      set best ""
+      foreach other $leaves {
+        lassign $other onet ox oy
+        if {$onet eq $net || [across_memory $ox $oy $sx $sy]} continue
+        if {[llength [leaf_sinks $onet]] >= $cts_leaf_max_sinks} continue
+        set distance [expr {abs($ox - $sx) + abs($oy - $sy)}]
+        if {$best eq "" || $distance < [lindex $best 0]} {
+          set best [list $distance $onet]
+        }
+      }
+      if {$best eq ""} {
+        incr stuck
+        puts "cts: no leaf net on the side of [[$iterm getInst] getName] in [$net getName]'s tree"
+        continue
+      }
+      $iterm disconnect
+      $iterm connect [lindex $best 1]
+      incr moved
+    }
+  }
+}
+puts "cts: $moved sinks moved to a leaf net on their side of the memories, $stuck left across"
+if {$stuck} {
+  error "cts: $stuck sinks remain across a memory from their leaf buffer"
+}
+set emptied 0
+set found 1
+while {$found} {
+  set found 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [llength [$net getITerms]] != 1 || [llength [$net getBTerms]]} continue
+    set driver [[lindex [$net getITerms] 0] getInst]
+    if {[[lindex [$net getITerms] 0] getIoType] ne "OUTPUT" || ![is_clock_buffer $driver]} continue
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    incr emptied
+    set found 1
+  }
+}
+puts "cts: $emptied leaf buffers left without sinks removed"
 
 # Find the leaf nets of the ungated register tree with the net that drives each leaf buffer
 proc ungated_leaves {root} {

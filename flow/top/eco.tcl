@@ -68,8 +68,10 @@ filler_placement $fill_cells
 global_connect
 check_placement -verbose
 
+# The detailed router takes its top layer from the routing range: M7, since M8 is in the
+# global route's range only to keep M7 open over the clusters (routing.tcl)
+set_routing_layers -signal M2-M7 -clock M4-M7
 detailed_route \
-  -top_routing_layer M7 \
   -droute_end_iter $detail_route_iterations \
   -output_drc $build/reports/eco.drc.rpt \
   -verbose 1

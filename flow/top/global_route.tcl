@@ -24,8 +24,25 @@ global_route -end_incremental -congestion_report_file $build/reports/congestion.
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_percent
-repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+
+# Repair hold on the global route's parasitics, written out and read back, with the nets that
+# the repair changes estimated from placement. On the global route's own incremental estimate,
+# which routes and legalizes each change, hold repair on 1,485 endpoints had not ended its first
+# pass after 20 minutes (runs/top_route.rst). The router follows the repair from its start,
+# since a net made while it is not following is unknown to it, and legalizing that net's buffer
+# then stops the router with a segmentation fault.
+estimate_parasitics -global_routing -spef_file $build/global_route.grt.spef
 global_route -start_incremental
+estimate_parasitics -placement
+foreach corner {slow fast} {
+  set spef $build/global_route.grt_$corner.spef
+  if {![file exists $spef]} {
+    error "global_route: the global route's parasitics of the $corner corner were not written ($spef)"
+  }
+  read_spef -corner $corner $spef
+}
+report_corners routed_repaired
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/congestion.timing.rpt
 

@@ -9,8 +9,10 @@ read_db $build/fill.odb
 set_top_routing_layers
 
 # Route on the guides of the global route, up to M7
+# The detailed router takes its top layer from the routing range: M7, since M8 is in the
+# global route's range only to keep M7 open over the clusters (routing.tcl)
+set_routing_layers -signal M2-M7 -clock M4-M7
 detailed_route \
-  -top_routing_layer M7 \
   -droute_end_iter $detail_route_iterations \
   -output_drc $build/reports/route.drc.rpt \
   -verbose 1
