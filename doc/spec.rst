@@ -213,6 +213,13 @@ leaves by the cluster's own insertion delay, taken from its routed views, so tha
 cluster registers are clocked together. ``clk_fabric`` enters on the west edge and reaches only the
 two fabric stages.
 
+In the bank row, M4 is blocked by the banks and M6 carries the buses across the row, so a clock
+net with sinks on both sides of a bank is routed round the row's end. No register or clock gate
+is clocked by a leaf buffer on the other side of a bank from it: clock gates are copied for each
+side of each bank before their groups of 32 registers are formed, and the flow's tree stage
+moves any sink that the tree builder leaves across a bank to a leaf net on its side, and stops
+if one remains (runs/top_route.rst).
+
 Power grid and IR drop
 ----------------------
 

@@ -180,3 +180,21 @@ detailed routing.
      - 0
      -
      - 79,474 cells after repair, 163,710 with the clusters
+   * - ``top_route`` (clock nets kept off the banks, hold on read-back parasitics)
+     - top
+     - global-route stage complete
+     - -54.8 ps (global-route parasitics, after the stage's repairs)
+     - -0.3 ns
+     - +4.5 ps FF, +19.5 ps SS
+     - 0 after 18 iterations
+     -
+     - 81,403 top cells
+   * - ``top_detail_route``
+     - top
+     - detailed route, stopped unfinished after ITERS iterations
+     -
+     -
+     -
+     -
+     - VIOLS (router's count after iteration ITERLAST)
+     - 1,253,827 um of wire

@@ -305,8 +305,8 @@ Open points
 -----------
 
 * The top's global-route database now exists (setup -54.8 ps at SS on the global route's
-  parasitics, hold met at both corners); detailed route, ECO, GDS and sign-off follow in
-  ``runs/top_final.rst``.
+  parasitics, hold met at both corners); its first detailed route is recorded in
+  ``runs/top_detail_route.rst``.
 * The clock trees' trunk nets still cross the banks, and hold at FF before repair still shows
   skew of about 100 ps inside one unit (``u_distributor.lane[1].reader``: 245.2 against
   347.4 ps of clock network delay), which the hold buffers absorb.

@@ -15,6 +15,7 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 detailed_route \
   -droute_end_iter $detail_route_iterations \
   -output_drc $build/reports/route.drc.rpt \
+  -drc_report_iter_step 1 \
   -verbose 1
 
 # Check antennas and opens

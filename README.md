@@ -17,12 +17,12 @@ all signal pins on the spine-facing top edge), drawn from its GDS by `scripts/la
 The join cluster is routed and streamed to GDS, and `signoff run signoff/join_cluster.toml` gives
 **SIGNOFF PASS** on it (28 checks passed, run at commit `dc9a2a3` on the layout built by the flow
 of `fe901ea`). The top has its clock trees (the clusters tapped early and balanced 80 ps after
-the spine's registers), is repaired at SS and FF with placement parasitics (setup -0.5 ps, hold
-+17.8 ps SS and +7.7 ps FF), and its global route ends without overflow (flow of `a7f903c`, after
-the top reads a routing copy of the cluster abstract that gives the pins' wires all nine M7
-tracks of a gcell over the clusters). With the global route's parasitics setup is met after
-repair (+0.1 ps); the hold repair of that stage (1,485 endpoints at FF) did not finish in the
-time of this run, so the top has no detailed route, GDS or sign-off yet (runs/top_route.rst). Every open item is listed in `signoff/pending` with its figure.
+the spine's registers, and no register or clock gate across a bank from its leaf buffer), and its global-route
+stage is complete for the first time (flow of `3aa0f6e`): no overflow, and after the stage's
+repairs on the global route's parasitics setup -54.8 ps at SS and hold +4.5 ps at FF
+(runs/top_route.rst). Its first detailed route was stopped unfinished after about two hours
+(34,538 violations after the second of up to 64 iterations), so the top has no routed database,
+GDS or sign-off yet (runs/top_detail_route.rst). Every open item is listed in `signoff/pending` with its figure.
 
 **RTL freeze** is declared at commit `9430690`, with the die at 336.582 x 224.4 um and the
 cluster outline at 162.0 x 51.84 um (doc/spec.rst, RTL freeze). From here an RTL change needs a
@@ -36,7 +36,7 @@ of commit `2072839`; **cluster sign-off** is the whole `signoff run signoff/join
 (SIGNOFF PASS) on the routed cluster built by the flow of commit `fe901ea` (cluster RTL unchanged
 since `7e10252`); **targets**, **scan shift** and **flat timing** are `make targets-check`,
 `make scan-shift` and `make flat-timing` on a repaired top, with placement parasitics at the top:
-**targets** on the repaired top built by the flow of this README's commit, **scan shift** and
+**targets** on the repaired top built by the flow of commit `a7f903c`, **scan shift** and
 **flat timing** on the one before the pin buffers (commit `0da755c`); the other top figures come
 from the records in `runs/`.
 
@@ -46,7 +46,7 @@ from the records in `runs/`.
 | Function, coverage | bench passes; 90% lines and branches | 11 of 11 runs pass; 100% lines, 100% branches | bench | met |
 | Mutants | 85% of 30, 70% of 20 in control | top 93% (28 of 30), 100% (20 of 20); cluster 100% (30 of 30), 95% (19 of 20) | bench | met; 3 survivors argued in doc/verification.rst |
 | Join clock, cluster | 0.943 ns at SS, hold at FF | setup +28.7 ps SS, hold +7.7 ps FF, both modes | cluster sign-off | met |
-| Join clock, top | 0.943 ns at SS, hold at FF | placement parasitics after tree and repair: setup -0.5 ps, hold +17.8 ps SS, +7.7 ps FF; global-route parasitics: setup +0.1 ps after repair, hold -140.3 ps FF before hold repair (unfinished) | runs/top_route.rst | open (not routed) |
+| Join clock, top | 0.943 ns at SS, hold at FF | placement parasitics after tree and repair: setup +0.8 ps, hold +21.6 ps SS, +7.5 ps FF; global-route parasitics after the global-route stage: setup -54.8 ps SS, hold +19.5 ps SS, +4.5 ps FF | runs/top_route.rst (flow of `3aa0f6e`) | open (not detail-routed) |
 | Flat timing across both levels | no negative slack | setup -42.7 ps SS (scan_enable into a cluster gate), hold -1.9 ps FF; clusters' registers 79 ps after the spine's | flat timing | open |
 | Uncertainty, OCV, port budgets | 30/8 ps, 5%, 380/470/450/500 ps | in both levels' SDC; sdc, constrained, exceptions pass | cluster sign-off, top `--early` | met at the cluster |
 | Cluster utilization | 54% | 52.75% routed | targets | open (1.25 points low) |
@@ -62,8 +62,8 @@ from the records in `runs/`.
 ![Repaired top, cells and macros](runs/top_repair.png)
 
 *The repaired top: the four clusters (blue), the bank columns and the carry memory in the spine,
-and the spine's cells, drawn by `flow/top/picture.py` from the repair stage of this README's
-commit. The channels between the clusters have no rows; the pins' buffers line the spine's north
+and the spine's cells, drawn by `flow/top/picture.py` from the repair stage of the flow of
+commit `a7f903c`. The channels between the clusters have no rows; the pins' buffers line the spine's north
 and south edges.*
 
 ## Building and testing
