@@ -34,11 +34,11 @@ Figures name the run that made them: **bench** is `signoff run signoff/merge_joi
 lock,design,bench,coverage,mutants` (top) and the mutants of the cluster's own run, on the bench
 of commit `2072839`; **cluster sign-off** is the whole `signoff run signoff/join_cluster.toml`
 (SIGNOFF PASS) on the routed cluster built by the flow of commit `fe901ea` (cluster RTL unchanged
-since `7e10252`); **targets**, **scan shift** and **flat timing** are `make targets-check`,
-`make scan-shift` and `make flat-timing` on a repaired top, with placement parasitics at the top:
-**targets** on the repaired top built by the flow of commit `a7f903c`, **scan shift** and
-**flat timing** on the one before the pin buffers (commit `0da755c`); the other top figures come
-from the records in `runs/`.
+since `7e10252`); **targets** is `make targets-check TOP_CHECK_ODB=build/merge_join/global_route.odb`
+on the global-route database built by the flow of commit `3aa0f6e` (a database, so it reads no
+timing); **scan shift** and **flat timing** are `make scan-shift` and `make flat-timing` on the
+repaired top before the pin buffers (flow of commit `0da755c`, placement parasitics at the top);
+the other top figures come from the records in `runs/`.
 
 | Target | Required | Measured | Run | Status |
 |---|---|---|---|---|
@@ -51,10 +51,10 @@ from the records in `runs/`.
 | Uncertainty, OCV, port budgets | 30/8 ps, 5%, 380/470/450/500 ps | in both levels' SDC; sdc, constrained, exceptions pass | cluster sign-off, top `--early` | met at the cluster |
 | Cluster utilization | 54% | 52.75% routed | targets | open (1.25 points low) |
 | Channel between clusters | <= 12 um | 12.000 um, both rows | targets | met |
-| SLVT share | <= 32% of cells | cluster 0.47%, top 3.81%, whole 2.09% | targets | met |
+| SLVT share | <= 32% of cells | cluster 0.47%, top 3.93%, whole 2.17% | targets | met |
 | Scan chains | <= 400 flops, every chain flushes | cluster 12 of 341-342; top 84 of 341-379 (48 through the clusters); every chain returned its pattern | targets, scan shift | met (top on its repaired netlist) |
 | Static IR drop | cluster 0.6%, top 1.8% at virus power | cluster 0.38%; top 1.05% VDD, 1.31% VSS (floorplan, 150 mW estimate) | cluster sign-off, runs/top_early_ir.rst | met at the cluster |
-| Placed cells | about 117,000 | 79,474 + 4 x 21,059 = 163,710 | targets | open |
+| Placed cells | about 117,000 | 81,403 + 4 x 21,059 = 165,639 | targets | open |
 | Top size | 51,000 logic cells in synthesis | 59,852 | runs/top_synth.rst | open |
 | SRAM macros | 25 | 8 + 1 at the top, 4 x 4 in the clusters | targets | met |
 | DRC, LVS | clean | cluster 0 markers, LVS clean | cluster sign-off | met at the cluster |
