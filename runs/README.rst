@@ -191,10 +191,10 @@ detailed routing.
      - 81,403 top cells
    * - ``top_detail_route``
      - top
-     - detailed route, stopped unfinished after ITERS iterations
+     - detailed route, stopped after 3 of up to 64 iterations as not converging
      -
      -
      -
      -
-     - VIOLS (router's count after iteration ITERLAST)
+     - 33,058 (router's count after iteration 2; 77,999 and 34,538 before)
      - 1,253,827 um of wire

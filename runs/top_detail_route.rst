@@ -32,13 +32,17 @@ Progress of the second attempt:
      - 68 min 29 s
      - 34,538
      - 36.6 GB
-ITERATION2_ROW
+   * - iteration 2
+     - 54 min 17 s
+     - 33,058
+     - 36.6 GB
 
-After iteration 1, M2 held 13,614 of the violations (6,496 end-of-line keep-out, 3,824 shorts),
-M4 9,419 and M3 7,739; M5 to M7 held 1,713. Wire length was 1,253,827 um.
+After iteration 1, M2 held 13,414 of the violations (6,496 end-of-line keep-out, 3,824 shorts),
+M4 9,419 and M3 7,739; M5 to M7 held 1,654, the via layers the rest. Wire length was 1,253,827 um.
 
-The run was stopped unfinished, so that the project's state could be recorded within the
-session's time: the route stage saved no database, and the ECO, final database, GDS and sign-off
+Iteration 2 took the count down by only 4.3% (34,538 to 33,058; M4's end-of-line keep-out
+violations rose from 4,869 to 4,992), so the run was stopped as not converging, after 2 h 55 min
+in all: the route stage saved no database, and the ECO, final database, GDS and sign-off
 of the top were not run. The standard-cell density of the global-route database
 (``scripts/density_map.tcl``, 88,921 cells in 10 um bins of the rows' area, 85 bins with under
 30% of their area in rows left out) has no bin above 83% and 21 of 292 above 70%, the densest at
@@ -48,10 +52,10 @@ a few overfull bins.
 Open points
 -----------
 
-* The route needs about three hours or more on 8 threads at this convergence (an iteration of
-  about an hour at first); it has to start early in a session. The stage now writes the
-  router's violation report after every iteration (``-drc_report_iter_step 1``), so that a run
-  stopped early still shows where its violations are.
+* At this convergence the route would not end in a session; more iterations alone are not the
+  cure. The stage now writes the router's violation report after every iteration
+  (``-drc_report_iter_step 1``), so that the next run shows where its violations are after its
+  first iteration (about 50 minutes), where this one's were never written.
 * Most violations are on M2 to M4. The global route keeps only 15% of M2 and M3 for pin access
   (25% had left 138 overflowing edges, ``runs/top_route.rst``); that trade is the first
   suspect, to be judged from the violation report's locations.

@@ -20,9 +20,9 @@ of `fe901ea`). The top has its clock trees (the clusters tapped early and balanc
 the spine's registers, and no register or clock gate across a bank from its leaf buffer), and its global-route
 stage is complete for the first time (flow of `3aa0f6e`): no overflow, and after the stage's
 repairs on the global route's parasitics setup -54.8 ps at SS and hold +4.5 ps at FF
-(runs/top_route.rst). Its first detailed route was stopped unfinished after about two hours
-(34,538 violations after the second of up to 64 iterations), so the top has no routed database,
-GDS or sign-off yet (runs/top_detail_route.rst). Every open item is listed in `signoff/pending` with its figure.
+(runs/top_route.rst). Its first detailed route was stopped as not converging after three of up
+to 64 iterations and 2 h 55 min (77,999, 34,538 and 33,058 violations), so the top has no routed
+database, GDS or sign-off yet (runs/top_detail_route.rst). Every open item is listed in `signoff/pending` with its figure.
 
 **RTL freeze** is declared at commit `9430690`, with the die at 336.582 x 224.4 um and the
 cluster outline at 162.0 x 51.84 um (doc/spec.rst, RTL freeze). From here an RTL change needs a
