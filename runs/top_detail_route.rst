@@ -52,7 +52,7 @@ a few overfull bins.
 Open points
 -----------
 
-* At this convergence the route would not end in a session; more iterations alone are not the
+* At this convergence the route would run for many more hours; more iterations alone are not the
   cure. The stage now writes the router's violation report after every iteration
   (``-drc_report_iter_step 1``), so that the next run shows where its violations are after its
   first iteration (about 50 minutes), where this one's were never written.

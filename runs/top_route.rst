@@ -232,8 +232,8 @@ now inside the spine (into the collector's buffers) rather than into the cluster
 clock pins stood at 287.7 to 292.6 ps against 350.1 ps before. ``repair_design`` fixed 97 slew
 violations (173 buffers) and ``repair_timing -setup`` met setup (WNS +0.1 ps, no violating
 endpoint). The hold repair then started on 1,485 endpoints, worst -140.3 ps with the 8 ps margin
-on a scan input (``u_window.hold[6].word[115]``), and was stopped unfinished when the session's
-time ran out, so the stage saved no database.
+on a scan input (``u_window.hold[6].word[115]``), and was stopped unfinished, so the stage saved
+no database.
 
 Clock nets across the banks
 ---------------------------
