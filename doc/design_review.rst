@@ -71,8 +71,11 @@ made the block unbuildable.
      - East-west routing through a 96 um spine needs 1,191 tracks on M6 over a bank, against
        about 1,156.
      - serious
-     - The spine is 120 um with an 18 um corridor of cell rows above and below the bank row.
-     - early global route of the top floorplan (runs/top_early_grt.rst): the corridors carry the buses, M6 over A bank 0 is at 96% of capacity
+     - The spine has a corridor of cell rows above and below the bank row: 18 um at first
+       (spine 120 um), 30 um (spine 144 um) since the first detailed route, which failed where
+       the east-west wires of a side converge on the centre through the inner bank's column
+       (3,307 wires on 3,277 tracks).
+     - early global route of the top floorplan (runs/top_early_grt.rst): the corridors carry the buses, M6 over A bank 0 is at 96% of capacity; band count at each bank on the global route (runs/top_detail_route.rst)
    * - R10
      - A cluster outline sized from the synthesis area lands at 60 to 68% after scan, hold
        buffers and the clock tree.

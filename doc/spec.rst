@@ -154,7 +154,8 @@ The minimum lengths are in :doc:`interface`.
 Floorplan
 ---------
 
-The die is a rectangle of about 3:2. The spine runs east to west across the middle and holds the
+The die is a rectangle of 1.35:1 (the plan's first estimate was about 3:2; the taller corridors
+below made it 1.35:1). The spine runs east to west across the middle and holds the
 top's logic and SRAMs. The four clusters sit two above and two below it, 12 um apart in each row,
 with their ports facing the spine. The north copies are mirrored about the x axis.
 
@@ -174,12 +175,17 @@ with their ports facing the spine. The north copies are mirrored about the x axi
        M6 pitches), so a mirrored copy stays on track
    * - spine height
      - 120 um
-     - 120 um
-     - an 84 um bank row and an 18 um corridor of cell rows above and below it
+     - 144 um
+     - an 84 um bank row and a 30 um corridor of cell rows above and below it. East of the
+       inner A bank (west of the inner B bank) all east-west wires of a side converge on the
+       centre; with 18 um corridors 3,307 of them crossed that column on 3,277 free horizontal
+       tracks, and the detailed route failed there (runs/top_detail_route.rst). 30 um corridors
+       (57.1 tracks per um on M2, M4 and M6, plus 1,220 on M6 over the bank) put those wires at
+       70% of the tracks
    * - die
      - 360 x 240 um
-     - 336.6 x 224.4 um
-     - 2 x 162.0 + 12 wide, 2 x 51.84 + 120 high, plus the edge margins
+     - 336.6 x 248.4 um
+     - 2 x 162.0 + 12 wide, 2 x 51.84 + 144 high, plus the edge margins
 
 The top crosses the clusters on M7 only, which is vertical, so all east-west wiring stays in the
 spine. Over a bank only M5 to M7 are free, so the corridors carry the fabric bus, the east-west
@@ -298,13 +304,18 @@ commit that makes it names the reason. The outline at the freeze:
    * - Figure
      - Value
    * - die (``merge_join``)
-     - 336.582 x 224.4 um
+     - 336.582 x 248.4 um (224.4 um high at the freeze; see below)
    * - cluster outline (``join_cluster``)
      - 162.0 x 51.84 um
    * - channel between the clusters of a row
      - 12.000 um
    * - spine between the cluster rows
-     - 120.15 um (y = 52.11 to 172.26 um)
+     - 144.18 um (y = 52.11 to 196.29 um; 120.15 um at the freeze)
+
+After the freeze the corridors above and below the bank row were made 30 um high in place of 18
+um, which made the spine 144 um and the die 248.4 um high. This is a floorplan change with no RTL
+change; its reason is the first detailed route of the top, which failed in the corridors beside
+the inner banks (runs/top_detail_route.rst).
 
 Two open items could still call for an RTL change, each with its reason on record in
 ``signoff/pending``: the top's synthesized size (``merge_join:size:logic_cells``) and the lane

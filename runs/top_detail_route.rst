@@ -49,13 +49,67 @@ of the top were not run. The standard-cell density of the global-route database
 the east end of the north pin row (330 to 340, 150 to 160 um); the violations do not follow from
 a few overfull bins.
 
+Second run: where the violations are
+------------------------------------
+
+The same databases were routed again by ``flow/top/route.tcl`` (flow of commit ``1c5d2c9``, 8
+threads) with the router's violation report written after each iteration. Iterations 0 and 1
+repeated the first run's counts exactly (77,999 in 45 min, 34,538 in 59 min 23 s), and the run
+was stopped in iteration 2, since the report answered the question.
+
+Of the 29,776 markers in the report after iteration 1 (``reports/route.drc.rpt-1.rpt``, binned
+by 10 um), the densest bins are the corridors beside the inner banks (A bank 0 at x = 100.2 to
+116.9 um, B bank 0 at 219.9 to 236.6 um, the bank row at y = 70.2 to 154.2 um):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bin (um)
+     - Markers
+   * - x 110-120, y 160-170 (north corridor, east of A bank 0)
+     - 1,773
+   * - x 110-120, y 60-70 (south corridor, east of A bank 0)
+     - 1,762
+   * - x 100-110, y 60-70
+     - 986
+   * - x 230-240, y 60-70 (south corridor over B bank 0)
+     - 861
+   * - x 110-120, y 50-60
+     - 853
+   * - x 110-120, y 150-160
+     - 806
+
+By x, 5,438 markers lie in x = 110 to 120 um and 2,349 in 100 to 110; by y, 7,478 in the south
+corridor's y = 60 to 70 um and 6,153 in the north corridor's 160 to 170, against about 500 a
+10 um band in the middle of the bank row. In the north corridor beside A bank 0 (x = 100 to 120,
+y = 150 to 172 um) the markers are M2 and M4 end-of-line keep-out (564, 491) and shorts (537,
+323), spread over the whole corridor height and over 2,352 nets whose guides enter that box:
+1,331 with all their pins within 10 um of it, 473 that cross it from west to east (mostly
+repeater nets driven by BUFx3), the rest leaving it on one side.
+
+The global route's guides say why (the band count of ``flow/top/grt.tcl`` run on the
+global-route database): a vertical cut through the middle of A bank 0 is crossed by 3,307
+east-west guides, 991 on M2 and 825 on M4 in the two corridors, 544 on M6 in the corridors and
+947 on M6 over the bank, against 3,277 free horizontal tracks there (815 on M2, 750 on M4, 492 on
+M6 in the corridors, 1,220 on M6 over the bank). Each corridor alone is over its tracks on all
+three layers (M2 124% south and 119% north, M4 114% and 106%, M6 111% and 110%). The cut through
+B bank 0 is the same (M2 111% and 115%, M4 107% and 100%, M6 98% and 103%). Further out the load
+falls off: 2,480 guides at A bank 1 (76% of the same tracks), 1,856 at A bank 2, 623 at A bank 3.
+Every east-west wire of a side (the bank data of banks 1 to 3, the clusters' pins west of x = 100
+um, the fabric bus) converges on the centre through the inner bank's column, and the 18 um
+corridors give that column about as many tracks as it has wires. The global route reached no
+overflow only because M4 to M7 had no margin and M2 and M3 15%; the detailed router cannot use
+every track a global cell offers.
+
+So more iterations are not the cure, and neither is a margin alone (25% on M2 and M3 had left 138
+overflowing edges in the same columns, ``runs/top_route.rst``). The next flow makes the corridors
+30 um high (die 336.582 x 248.4 um), sized so that the wires at the inner bank's cut take 70% of
+its tracks, and gives the global route the platform's 25% on M2 and M3 and 10% on M4 to M7.
+
 Open points
 -----------
 
-* At this convergence the route would run for many more hours; more iterations alone are not the
-  cure. The stage now writes the router's violation report after every iteration
-  (``-drc_report_iter_step 1``), so that the next run shows where its violations are after its
-  first iteration (about 50 minutes), where this one's were never written.
-* Most violations are on M2 to M4. The global route keeps only 15% of M2 and M3 for pin access
-  (25% had left 138 overflowing edges, ``runs/top_route.rst``); that trade is the first
-  suspect, to be judged from the violation report's locations.
+* The router writes no violation report after iteration 0 with ``-drc_report_iter_step 1``; the
+  first comes after iteration 1 (about 1 h 45 min in).
+* The kit's per-iteration counts for this design repeat exactly from run to run on 8 threads, so a
+  restarted route gives no new information before the iteration it was stopped in.

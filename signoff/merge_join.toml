@@ -109,6 +109,14 @@ sources.VDD = [
   ["M9", 53.200, 133.470],
   ["M9", 53.200, 141.470],
   ["M9", 53.200, 148.000],
+  ["M9", 61.200, 212.000],
+  ["M9", 61.200, 213.470],
+  ["M9", 61.200, 221.470],
+  ["M9", 61.200, 228.000],
+  ["M9", 53.200, 212.000],
+  ["M9", 53.200, 213.470],
+  ["M9", 53.200, 221.470],
+  ["M9", 53.200, 228.000],
   ["M9", 101.200, 12.000],
   ["M9", 101.200, 13.470],
   ["M9", 101.200, 21.470],
@@ -149,6 +157,14 @@ sources.VDD = [
   ["M9", 133.200, 133.470],
   ["M9", 133.200, 141.470],
   ["M9", 133.200, 148.000],
+  ["M9", 141.200, 212.000],
+  ["M9", 141.200, 213.470],
+  ["M9", 141.200, 221.470],
+  ["M9", 141.200, 228.000],
+  ["M9", 133.200, 212.000],
+  ["M9", 133.200, 213.470],
+  ["M9", 133.200, 221.470],
+  ["M9", 133.200, 228.000],
   ["M9", 181.200, 12.000],
   ["M9", 181.200, 13.470],
   ["M9", 181.200, 21.470],
@@ -189,6 +205,14 @@ sources.VDD = [
   ["M9", 213.200, 133.470],
   ["M9", 213.200, 141.470],
   ["M9", 213.200, 148.000],
+  ["M9", 221.200, 212.000],
+  ["M9", 221.200, 213.470],
+  ["M9", 221.200, 221.470],
+  ["M9", 221.200, 228.000],
+  ["M9", 213.200, 212.000],
+  ["M9", 213.200, 213.470],
+  ["M9", 213.200, 221.470],
+  ["M9", 213.200, 228.000],
   ["M9", 261.200, 12.000],
   ["M9", 261.200, 13.470],
   ["M9", 261.200, 21.470],
@@ -229,6 +253,14 @@ sources.VDD = [
   ["M9", 293.200, 133.470],
   ["M9", 293.200, 141.470],
   ["M9", 293.200, 148.000],
+  ["M9", 301.200, 212.000],
+  ["M9", 301.200, 213.470],
+  ["M9", 301.200, 221.470],
+  ["M9", 301.200, 228.000],
+  ["M9", 293.200, 212.000],
+  ["M9", 293.200, 213.470],
+  ["M9", 293.200, 221.470],
+  ["M9", 293.200, 228.000],
 ]
 sources.VSS = [
   ["M9", 25.200, 52.000],
@@ -247,6 +279,14 @@ sources.VSS = [
   ["M9", 17.200, 137.470],
   ["M9", 17.200, 145.470],
   ["M9", 17.200, 148.000],
+  ["M9", 25.200, 212.000],
+  ["M9", 25.200, 217.470],
+  ["M9", 25.200, 225.470],
+  ["M9", 25.200, 228.000],
+  ["M9", 17.200, 212.000],
+  ["M9", 17.200, 217.470],
+  ["M9", 17.200, 225.470],
+  ["M9", 17.200, 228.000],
   ["M9", 65.200, 12.000],
   ["M9", 65.200, 17.470],
   ["M9", 65.200, 25.470],
@@ -287,6 +327,14 @@ sources.VSS = [
   ["M9", 97.200, 137.470],
   ["M9", 97.200, 145.470],
   ["M9", 97.200, 148.000],
+  ["M9", 105.200, 212.000],
+  ["M9", 105.200, 217.470],
+  ["M9", 105.200, 225.470],
+  ["M9", 105.200, 228.000],
+  ["M9", 97.200, 212.000],
+  ["M9", 97.200, 217.470],
+  ["M9", 97.200, 225.470],
+  ["M9", 97.200, 228.000],
   ["M9", 145.200, 12.000],
   ["M9", 145.200, 17.470],
   ["M9", 145.200, 25.470],
@@ -327,6 +375,14 @@ sources.VSS = [
   ["M9", 177.200, 137.470],
   ["M9", 177.200, 145.470],
   ["M9", 177.200, 148.000],
+  ["M9", 185.200, 212.000],
+  ["M9", 185.200, 217.470],
+  ["M9", 185.200, 225.470],
+  ["M9", 185.200, 228.000],
+  ["M9", 177.200, 212.000],
+  ["M9", 177.200, 217.470],
+  ["M9", 177.200, 225.470],
+  ["M9", 177.200, 228.000],
   ["M9", 225.200, 12.000],
   ["M9", 225.200, 17.470],
   ["M9", 225.200, 25.470],
@@ -367,6 +423,14 @@ sources.VSS = [
   ["M9", 257.200, 137.470],
   ["M9", 257.200, 145.470],
   ["M9", 257.200, 148.000],
+  ["M9", 265.200, 212.000],
+  ["M9", 265.200, 217.470],
+  ["M9", 265.200, 225.470],
+  ["M9", 265.200, 228.000],
+  ["M9", 257.200, 212.000],
+  ["M9", 257.200, 217.470],
+  ["M9", 257.200, 225.470],
+  ["M9", 257.200, 228.000],
   ["M9", 305.200, 12.000],
   ["M9", 305.200, 17.470],
   ["M9", 305.200, 25.470],

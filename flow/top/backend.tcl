@@ -47,6 +47,6 @@ set setup_margin 0
 set repair_tns_percent 100
 
 # Routing
-set grt_upper_adjustment 0.0
+set grt_upper_adjustment 0.10
 set grt_congestion_iterations 30
 set detail_route_iterations 64

@@ -2,11 +2,17 @@
 
 # Floorplan
 # Clusters sit 2 x 2 with a 12 um channel in each row. The spine between the rows is the bank
-# row with an 18 um corridor of cell rows above and below it, 20 um at each end for the fabric
+# row with a 30 um corridor of cell rows above and below it, 20 um at each end for the fabric
 # stages, and a 10 um channel on each bank's pin edge for its wiring and hold buffers. A ring of
 # five sites keeps the clusters off the die edge, so place_macro can put them on track.
+# Corridor height: east of the inner A bank (and west of the inner B bank) every east-west wire of
+# its side converges on the centre. The global route of the flow with 18 um corridors crossed the
+# inner A bank's column with 3,307 wires on 3,277 free horizontal tracks (M2, M4 and M6 in the
+# corridors, 57.1 tracks per um of corridor height, and 1,220 on M6 over the bank), and its
+# detailed route did not converge there (runs/top_detail_route.rst). At 70% of the tracks those
+# wires need 4,724: 1,220 over the bank and 61.4 um of corridor, so 30 um above and below.
 set channel_w 12.0
-set corridor_h 18.0
+set corridor_h 30.0
 set fabric_w 20.0
 set pin_channel_w 10.0
 set edge 0.27

@@ -136,8 +136,11 @@ $(eval $(call top_backend_stage,final,eco))
 
 # Stream the final DEF with the platform's KLayout setup, the cluster's GDS merged in
 # The .lyt names its LEFs relative to the DEF's folder, so it is generated for that folder,
-# from a run-time copy of the technology LEF. The lane memories have no layout.
+# from a run-time copy of the technology LEF. The LEFs are the top's own kit's (the bank and
+# carry memories), and the memories have no layout in the kit: fakeram and fakeregfile cells
+# stream empty.
 CLUSTER_GDS ?= $(CLUSTER_BUILD)/final.gds
+top_kit_value = $(shell sed -n 's/^set kit($(1)) {\(.*\)}$$/\1/p' $(TOP_BUILD)/kit.tcl)
 
 .PHONY: top-gds top-gds-run
 top-gds: top-final
@@ -146,16 +149,16 @@ top-gds: top-final
 
 top-gds-run:
 	mkdir -p $(TOP_BUILD)/gds
-	cp $(call kit_value,TECH_LEF) $(TOP_BUILD)/gds/klayout_tech.lef
+	cp $(call top_kit_value,TECH_LEF) $(TOP_BUILD)/gds/klayout_tech.lef
 	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py \
-	  --template $(call kit_value,KLAYOUT_TECH_FILE) \
+	  --template $(call top_kit_value,KLAYOUT_TECH_FILE) \
 	  --output $(TOP_BUILD)/gds/klayout.lyt \
-	  --lef-files $(TOP_BUILD)/gds/klayout_tech.lef $(call kit_value,SC_LEF) $(call kit_value,ADDITIONAL_LEFS) $(CLUSTER_LEF) \
+	  --lef-files $(TOP_BUILD)/gds/klayout_tech.lef $(call top_kit_value,SC_LEF) $(call top_kit_value,ADDITIONAL_LEFS) $(CLUSTER_LEF) \
 	  --reference-dir $(TOP_BUILD)
-	GDS_ALLOW_EMPTY='fakeregfile.*' klayout -zz \
+	GDS_ALLOW_EMPTY='fake.*' klayout -zz \
 	  -rd design_name=merge_join \
 	  -rd in_def=$(TOP_BUILD)/final.def \
-	  -rd in_files="$(call kit_value,GDS_FILES) $(abspath $(CLUSTER_GDS))" \
+	  -rd in_files="$(call top_kit_value,GDS_FILES) $(abspath $(CLUSTER_GDS))" \
 	  -rd seal_file= \
 	  -rd out_file=$(TOP_BUILD)/final.gds \
 	  -rd tech_file=$(TOP_BUILD)/gds/klayout.lyt \
