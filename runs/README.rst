@@ -198,3 +198,23 @@ detailed routing.
      -
      - 33,058 (router's count after iteration 2; 77,999 and 34,538 before)
      - 1,253,827 um of wire
+   * - ``top_detail_route`` (second run)
+     - top
+     - detailed route of the same database, stopped in iteration 2 once the report after
+       iteration 1 had located the violations
+     -
+     -
+     -
+     -
+     - 34,538 after iteration 1 (29,776 markers located, most in the corridors beside the inner
+       banks)
+     - inner bank columns' wires at 101% and 92% of their horizontal tracks
+   * - ``top_route`` (corridors of 30 um, 25% on M2-M3 and 10% on M4-M7)
+     - top
+     - floorplan to global-route stage
+     - 0.0 ps (global-route parasitics, after the stage's repairs)
+     - 0
+     - +2.9 ps FF, +10.8 ps SS
+     - 0 after 3 iterations
+     -
+     - 83,088 top cells, 12,037.4 um2; die 336.582 x 248.4 um

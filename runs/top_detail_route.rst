@@ -1,5 +1,5 @@
-Top detailed route, first run
-=============================
+Top detailed route
+==================
 
 The global-route database of the flow of commit ``3aa0f6e`` (81,403 top cells, no overflow,
 setup -54.8 ps at SS and hold +4.5 ps at FF on the global route's parasitics,
@@ -105,6 +105,29 @@ So more iterations are not the cure, and neither is a margin alone (25% on M2 an
 overflowing edges in the same columns, ``runs/top_route.rst``). The next flow makes the corridors
 30 um high (die 336.582 x 248.4 um), sized so that the wires at the inner bank's cut take 70% of
 its tracks, and gives the global route the platform's 25% on M2 and M3 and 10% on M4 to M7.
+
+Third run: corridors of 30 um
+-----------------------------
+
+The global-route database of the flow of commit ``e6c6c86`` (corridors of 30 um, 83,088 top
+cells, no overflow, setup and hold met on the global route's parasitics, ``runs/top_route.rst``)
+was filled (149,839 filler and decap cells; 69% of the core area in cells) and detail-routed by
+the same ``flow/top/route.tcl`` on 8 threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Time
+     - Violations after it (18 um corridors)
+     - Memory (peak)
+   * - iteration 0
+     - 34 min 48 s
+     - 38,096 (77,999)
+     - 34.1 GB
+
+After iteration 0, M2 held 21,620 violations (10,185 end-of-line keep-out, 3,867 shorts, 4,497
+to recheck), M3 7,910, M4 5,319 (was about 15,900), M5 to M7 1,486; wire length 1,161,481 um.
 
 Open points
 -----------

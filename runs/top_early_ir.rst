@@ -45,8 +45,15 @@ first grid, cluster pins whole                   1.83%      2.64%      1.22%    
 denser M7 over clusters, carry memory M6 at 5.4  1.61%      2.53%      1.22%      1.34%      2.53%
 same grid, cluster pins in nine shapes each      1.03%      1.31%      1.06%      1.31%      0.45%
 final grid, cluster pins in nine shapes each     1.05%      1.31%      1.11%      1.31%      0.78%
-final grid, cluster pins whole                   2.94%      3.46%                           3.46%
+final grid, cluster pins whole                   2.94%      3.46%                            3.46%
+die 248.4 um high, cluster pins whole            3.21%      2.90%
 ================================================ ========== ========== ========== ========== ==========
+
+The last row is ``make top-ir`` on the placement of the flow of commit ``e6c6c86`` (corridors of
+30 um, 70,600 top cells, 29.8 mW over them), which reads the flow's own cluster abstract with its
+supply pins whole; its worst points are the clusters' single feed points (VDD 0.6775 V at
+u_cluster_3), and the worst outside the clusters is the carry memory (VDD 0.6916 V, 1.2%). The
+split-pin copy of the abstract was not rerun on this die.
 
 The final grid keeps the carry memory's denser M6 but leaves M7 over the clusters as sparse as
 over the spine (0.544 um every 10.8 um), because the global route needs those tracks for the

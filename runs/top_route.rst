@@ -14,17 +14,17 @@ The first run of ``flow/top/global_route.tcl``, with the platform's 25% margin o
 clock nets to make room, and was stopped. Routed once without iterations, the same placement
 started from 84,384 overflowing gcell edges:
 
-====== ========= ========= ========== =========
-Layer   25%       10% M4-M7 0% M4-M7  0%, pins 4 tracks apart
-====== ========= ========= ========== =========
-M2      10,326    2,924     1,094      1,238
-M3      4,109     3,618     1,100      101
-M4      38,376    13,994    4,983      9,773
-M5      4,851     5,257     2,629      18
-M6      14,711    11,216    8,721      15,016
-M7      12,011    11,889    5,754      289
-Total   84,384    48,898    24,281     26,435
-====== ========= ========= ========== =========
+===== ====== ========= ======== =======================
+Layer 25%    10% M4-M7 0% M4-M7 0%, pins 4 tracks apart
+===== ====== ========= ======== =======================
+M2    10,326 2,924     1,094    1,238
+M3    4,109  3,618     1,100    101
+M4    38,376 13,994    4,983    9,773
+M5    4,851  5,257     2,629    18
+M6    14,711 11,216    8,721    15,016
+M7    12,011 11,889    5,754    289
+Total 84,384 48,898    24,281   26,435
+===== ====== ========= ======== =======================
 
 Binned by place, the overflow lay in two kinds of spot. Vertical overflow crossed the south
 clusters, where every stream pin's wire runs on M7 alone and the pins stood two tracks apart,
@@ -301,12 +301,58 @@ The stage on the new tree (same flow, 8 threads, 23 min 34 s in all):
   (341.1 ps against the port budget's 552.7 ps) and whose enable wire has a slew of 197.7 ps;
   the ECO stage repairs setup again on the routed extraction.
 
+Corridors of 30 um
+------------------
+
+The detailed route of the global-route database above did not converge: its violations sat in
+the corridors beside the inner banks, whose column the east-west wires of each side crossed at
+101% (A) and 92% (B) of the free horizontal tracks (``runs/top_detail_route.rst``). The flow of
+commit ``e6c6c86`` makes the corridors 30 um high (spine 144 um, die 336.582 x 248.4 um) and gives
+the global route the platform's 25% margin on M2 and M3 and 10% on M4 to M7, where it had 15% and
+none. Every stage from the floorplan on was rerun (8 threads):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time
+     - Result
+   * - placement
+     - 10 min 45 s
+     - 70,600 cells, 10,445.5 um\ :sup:`2`; setup +1.3 ps at SS with ideal clocks
+   * - clock tree
+     - 51 s
+     - 291 gate copies; 20 sinks moved to their side of a memory, none left across; clusters'
+       registers 6.2 ps off the planned 80 ps after the spine's
+   * - repair
+     - 2 min 43 s
+     - 81,994 cells; setup 0.0 ps at SS, hold +10.0 ps SS, +7.6 ps FF, no negative slack
+   * - global route stage
+     - 4 min 25 s
+     - no overflow after 3 congestion iterations (global routing 1 min 13 s, against 18 min
+       before), 1,302,233 um; M2 42.7%, M3 33.4%, M4 39.8%, M5 17.1%, M6 31.0%, M7 7.9% of the
+       derated capacity
+
+On the global route's parasitics, before the stage's repairs: setup -77.5 ps at SS (TNS
+-6.0 ns), hold -21.6 ps SS and -18.4 ps FF. Setup repair (484 endpoints, 171 cells resized, 146
+of them to a faster flavour) reached +0.05 ps; hold repair on the read-back parasitics put 1,096
+buffers on 1,025 endpoints. After the incremental global route of the repairs: **setup 0.0 ps at
+SS (TNS 0), hold +10.8 ps SS and +2.9 ps FF**, 83,088 top cells, 12,037.4 um\ :sup:`2`, SLVT 3.8%
+of the top's cells.
+
+``signoff run signoff/merge_join.toml --early build/merge_join/place.odb`` on this placement:
+lock, placement, exceptions, constrained and sdc pass (74,597 timed endpoints); the early run
+leaves the other checks out.
+
+The band count of ``flow/top/grt.tcl`` on this global route: the cut through A bank 0 is crossed
+by 2,458 east-west guides on 4,629 free tracks (53%, was 101%), B bank 0 by 2,639 (57%, was 92%);
+the busiest single band is M2 in the south corridor at B bank 0 (537 of 676 tracks, 79%).
+
 Open points
 -----------
 
-* The top's global-route database now exists (setup -54.8 ps at SS on the global route's
-  parasitics, hold met at both corners); its first detailed route is recorded in
-  ``runs/top_detail_route.rst``.
+* The global-route database of the 30 um corridors meets setup and hold on the global route's
+  parasitics; its detailed route is recorded in ``runs/top_detail_route.rst``.
 * The clock trees' trunk nets still cross the banks, and hold at FF before repair still shows
   skew of about 100 ps inside one unit (``u_distributor.lane[1].reader``: 245.2 against
   347.4 ps of clock network delay), which the hold buffers absorb.
