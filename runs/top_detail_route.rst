@@ -127,7 +127,7 @@ the same ``flow/top/route.tcl`` on 8 threads.
      - 34.1 GB
 
 After iteration 0, M2 held 21,620 violations (10,185 end-of-line keep-out, 3,867 shorts, 4,497
-to recheck), M3 7,910, M4 5,319 (was about 15,900), M5 to M7 1,486; wire length 1,161,481 um.
+to recheck), M3 7,910, M4 5,319 (was about 15,900), M5 to M7 1,481; wire length 1,161,481 um.
 
 Open points
 -----------
