@@ -218,3 +218,12 @@ detailed routing.
      - 0 after 3 iterations
      -
      - 83,088 top cells, 12,037.4 um2; die 336.582 x 248.4 um
+   * - ``top_detail_route`` (corridors of 30 um)
+     - top
+     - detailed route, not finished
+     -
+     -
+     -
+     -
+     - 8,074 after iteration 1 (38,096 after iteration 0)
+     - 1,160,128 um of wire

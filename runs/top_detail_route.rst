@@ -125,9 +125,20 @@ the same ``flow/top/route.tcl`` on 8 threads.
      - 34 min 48 s
      - 38,096 (77,999)
      - 34.1 GB
+   * - iteration 1
+     - 54 min 23 s
+     - 8,074 (34,538)
+     - 36.3 GB
 
 After iteration 0, M2 held 21,620 violations (10,185 end-of-line keep-out, 3,867 shorts, 4,497
 to recheck), M3 7,910, M4 5,319 (was about 15,900), M5 to M7 1,481; wire length 1,161,481 um.
+
+After iteration 1 the report (``reports/route.drc.rpt-1.rpt``, 8,074 markers) no longer shows the
+inner banks' corridors: x = 100 to 120 um holds 355 markers, where the 18 um corridors had 7,787.
+The densest part is now the centre's logic around the carry memory (x = 130 to 210 um, y = 60 to
+120 um: 3,586 markers, the busiest 10 um bin 209), mostly M2 end-of-line keep-out (1,025 there,
+2,275 in all), M3 spacing and M4 end-of-line keep-out, spread over many nets; 545 of the centre's
+markers involve a supply rail. Wire length 1,160,128 um.
 
 Open points
 -----------
