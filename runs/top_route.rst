@@ -358,3 +358,8 @@ Open points
   347.4 ps of clock network delay), which the hold buffers absorb.
 * The clock port's buffer stands at the spine's edge, 52 um from the pin, which added
   78 ps of insertion delay to both clocks' trees at SS.
+* The kit stages' hashes cover the ORFS configuration and the stage's command, not the list of kit
+  variables that the stage prints (``KIT_VARS`` in the Makefile). A build folder made before
+  ``RCX_RULES``, ``GDS_FILES`` and ``KLAYOUT_TECH_FILE`` joined that list lacked them, which the
+  top's extraction and GDS stages read; the top's kit file in that folder was rewritten with
+  ``make top-kit-run``, which changes no stage's hash. A fresh checkout writes every variable.

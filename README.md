@@ -88,7 +88,9 @@ and scan targets in `scripts/check_floorplan.py`, and `signoff run --early`), an
 --early` on the top's synthesized netlist.
 
 `make help` lists the flow targets of both levels. Each stage writes its database under `build/`
-and is redone when the content of its inputs changes.
+and is redone when the content of its inputs or its command changes. The thread count is part of
+the command: the top's records are built with `THREADS=8` (for example `make top-route
+THREADS=8`), and a target run with another count rebuilds its whole chain of stages.
 
 The project's own checks beside sign-off are run by
 
