@@ -129,6 +129,14 @@ the same ``flow/top/route.tcl`` on 8 threads.
      - 54 min 23 s
      - 8,074 (34,538)
      - 36.3 GB
+   * - iteration 2
+     - 42 min 34 s
+     - 6,270 (33,058)
+     - 36.3 GB
+   * - iteration 3
+     - 22 min 46 s
+     - 228
+     - 36.3 GB
 
 After iteration 0, M2 held 21,620 violations (10,185 end-of-line keep-out, 3,867 shorts, 4,497
 to recheck), M3 7,910, M4 5,319 (was about 15,900), M5 to M7 1,481; wire length 1,161,481 um.
@@ -139,6 +147,10 @@ The densest part is now the centre's logic around the carry memory (x = 130 to 2
 120 um: 3,586 markers, the busiest 10 um bin 209), mostly M2 end-of-line keep-out (1,025 there,
 2,275 in all), M3 spacing and M4 end-of-line keep-out, spread over many nets; 545 of the centre's
 markers involve a supply rail. Wire length 1,160,128 um.
+
+Iteration 2 left 6,270 and iteration 3, the first that reroutes only around the markers, 228 (M2
+88, M1 30, M3 35, M6 34, M4 24; wire length 1,160,254 um): the route converges on this floorplan,
+where on the 18 um corridors it had stood at 33,058 after iteration 2.
 
 Open points
 -----------
