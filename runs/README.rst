@@ -220,10 +220,10 @@ detailed routing.
      - 83,088 top cells, 12,037.4 um2; die 336.582 x 248.4 um
    * - ``top_detail_route`` (corridors of 30 um)
      - top
-     - detailed route, converging, not finished
+     - detailed route, converging; stopped in iteration 10
      -
      -
      -
      -
-     - 228 after iteration 3 (38,096, 8,074 and 6,270 after iterations 0 to 2)
+     - 29 after iteration 9 (38,096, 8,074, 6,270 and 228 after iterations 0 to 3)
      - 1,160,128 um of wire

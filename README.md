@@ -23,9 +23,9 @@ flow of `e6c6c86` makes the corridors above and below the bank row 30 um high (d
 wires take 53% and 57% of their tracks, and after the global-route stage's repairs setup is met
 at SS (0.0 ps, TNS 0) and hold at both corners (+10.8 ps SS, +2.9 ps FF) on the global route's
 parasitics (runs/top_route.rst). Its detailed route converges: 38,096 violations after iteration 0, 8,074, 6,270 and 228 after
-iterations 1 to 3 (77,999, 34,538 and 33,058 after iterations 0 to 2 with the 18 um corridors);
-it had not finished when this was written, so the top has no routed database, GDS or sign-off yet
-(runs/top_detail_route.rst). Every open item
+iterations 1 to 3, 29 after iteration 9 (77,999, 34,538 and 33,058 after iterations 0 to 2 with the
+18 um corridors); it was stopped in iteration 10 and saved no database, so the top has no routed
+database, GDS or sign-off yet (runs/top_detail_route.rst). Every open item
 is listed in `signoff/pending` with its figure.
 
 **RTL freeze** is declared at commit `9430690`, with the die then at 336.582 x 224.4 um (248.4 um
