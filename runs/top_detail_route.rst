@@ -153,7 +153,7 @@ Iteration 2 left 6,270 and iteration 3, the first that reroutes only around the 
 where on the 18 um corridors it had stood at 33,058 after iteration 2.
 
 Iterations 4 to 9 took the count to 40, 32, 32, 30, 30 and 29 in about 14 minutes. The run was
-stopped in iteration 10 (3 h 4 min after the route began) to close the working period, so the
+stopped in iteration 10 (2 h 51 min after the route began) to close the working period, so the
 route stage saved no database; the next run of ``make top-route THREADS=8`` starts the route over
 (the router does not resume). The 29 violations left were not read.
 
