@@ -155,7 +155,39 @@ where on the 18 um corridors it had stood at 33,058 after iteration 2.
 Iterations 4 to 9 took the count to 40, 32, 32, 30, 30 and 29 in about 14 minutes. The run was
 stopped in iteration 10 (2 h 51 min after the route began) to close the working period, so the
 route stage saved no database; the next run of ``make top-route THREADS=8`` starts the route over
-(the router does not resume). The 29 violations left were not read.
+(the router does not resume).
+
+The 29 violations left (``reports/route.drc.rpt-9.rpt``, read after the run) are not the router's
+to fix:
+
+* 26 on M6 at the west and east die edges (y = 168 to 185 um): fabric-bus pins
+  (``fab_in_data``, ``fab_out_data``) placed on or beside the core grid's M6 straps, which reach
+  the edges (4 shorts where a pin lies on a strap, 22 spacing misses to the 0.288 um straps). The
+  placement stage kept the north and south pins off the M7 straps but not the west and east pins
+  off the M6 straps.
+* 2 on M7 at the middle of the north and south edges: ``scan_out[65]`` beside the fixed
+  ``scan_enable`` pin and ``m_tdata[45]`` beside the fixed ``clk_join`` pin, one track apart;
+  the pin placer does not keep its pins off pins fixed before it.
+* 1 M4 spacing miss between a signal wire and A bank 0's pin edge (x = 100.2 um, y = 148.9 um).
+
+The scratch pin check (``openroad`` on the global-route database: every pin box against the M4,
+M6 and M7 straps and the other pins on its layer) found 200 pin boxes closer than 0.15 um to a
+strap or 0.05 um to another pin.
+
+Fourth run: pins off the edge straps
+------------------------------------
+
+Fix, in the placement stage (``flow/top/place.tcl``, no RTL change): the pin placer keeps the
+west and east pins 0.2 um off every M6 strap that reaches those edges (92 and 54 strap wires, which
+close about 20% of the edges, ``pin_m6_strap_margin``), and keeps its pins 0.4 um off the two fixed
+pins (``fixed_pin_margin``). The route stage now stops after 20 iterations
+(``detail_route_iterations`` in ``flow/top/backend.tcl``, was 64) and leaves what remains to the ECO
+stage's router, since iterations 4 to 9 held the count at 29 to 40.
+
+With the pins moved, the timing-driven placement's fanout repair split ``scan_enable``'s net at its
+port into three tree roots (one before), which ``buffer_ports`` leaves alone and the pin-buffer step
+rejected (``place: port scan_enable has 3 cells on its net``). The placement now gives such an
+input its own port buffer (``buffer_split_inputs`` in ``flow/top/query.tcl``).
 
 Open points
 -----------

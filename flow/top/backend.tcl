@@ -49,4 +49,7 @@ set repair_tns_percent 100
 # Routing
 set grt_upper_adjustment 0.10
 set grt_congestion_iterations 30
-set detail_route_iterations 64
+# The router stops at zero violations or after this many iterations. On the top it reaches a few
+# tens of violations by iteration 5 and then holds them (runs/top_detail_route.rst); more
+# iterations there cost hours, so it stops at 20 and the ECO stage routes what is left.
+set detail_route_iterations 20

@@ -13,6 +13,16 @@ global_placement -skip_io -density $place_density
 source [file join [file dirname [info script]] pin_regions.tcl]
 keep_pins_off_straps M7 bottom $spine_south $pin_strap_margin
 keep_pins_off_straps M7 top [expr {$die_h - $spine_north}] $pin_strap_margin
+# Keep the fabric bus's M4 and M6 pins off the core grid's M6 straps, which reach the west and east
+# edges: a pin on a strap's track is a short, and one beside it misses the wide strap's spacing
+keep_pins_off_straps M6 left $edge_strap_band $pin_m6_strap_margin
+keep_pins_off_straps M6 right $edge_strap_band $pin_m6_strap_margin
+# Keep the placed pins off the fixed clk_join and scan_enable pins at the middle of the south and
+# north edges
+foreach edge_side {bottom top} {
+  exclude_io_pin_region -region [format "%s:%.3f-%.3f" $edge_side \
+    [expr {$die_w / 2 - $fixed_pin_margin}] [expr {$die_w / 2 + $fixed_pin_margin}]]
+}
 place_pins -hor_layers {M4 M6} -ver_layers M7 -min_distance $pin_spacing_tracks -min_distance_in_tracks
 
 # Place again for timing, which pulls the window's bank logic out to the banks at the spine's ends
@@ -23,6 +33,10 @@ report_timing_summary global_place
 
 # Buffer every port, and put the buffers of the north and south pins straight inside them
 buffer_ports -inputs -outputs -buffer_cell $pin_buffer
+# buffer_ports leaves an input whose net the timing-driven placement's fanout repair has already
+# split (scan_enable, with 13,601 scan pins, can come out of it with more than one tree root), so
+# give each such input its one buffer here, at its pin
+buffer_split_inputs {clk_join clk_fabric} $pin_buffer
 set pin_buffers [pin_buffers_to_spine {clk_join clk_fabric}]
 detailed_placement
 

@@ -141,10 +141,31 @@ proc spine_edges {} {
   return [list $south $north]
 }
 
+# Buffer each input port, but those in skip, whose net still has more than one cell after
+# buffer_ports; return how many
+proc buffer_split_inputs {skip buffer_cell} {
+  set block [ord::get_db_block]
+  set count 0
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {$name in $skip || [$bterm getIoType] ne "INPUT" || [$bterm getSigType] in {POWER GROUND}} continue
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] < 2} continue
+    set box [$bterm getBBox]
+    set x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set y [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+    insert_buffer -buffer_cell $buffer_cell -net [get_nets [$net getName]] \
+      -buffer_name ${name}_port_buffer -net_name ${name}_port_net -location [list $x $y]
+    puts "place: port $name had [llength [$net getITerms]] cells on its net, buffered"
+    incr count
+  }
+  return $count
+}
+
 # Move the buffer of each pin on the north and south edges into the spine's edge row straight
 # inside the pin, and keep it there through placement; return the buffers. The pin's wire then crosses its cluster as one straight M7
 # run, and the spread from the pins to their logic happens inside the spine, where all layers are
-# open. buffer_ports has put one buffer on each port's net.
+# open. buffer_ports and buffer_split_inputs have put one buffer on each port's net.
 proc pin_buffers_to_spine {skip} {
   set block [ord::get_db_block]
   lassign [die_size] die_w die_h

@@ -36,6 +36,12 @@ set grt_iterations 10
 # which closes about 26% of each edge, and three tracks apart, at most three to a gcell.
 set pin_spacing_tracks 3
 set pin_strap_margin 0.6
+# The fabric bus's pins at the west and east edges stay 0.2 um off the core grid's M6 straps (a
+# 0.288 um strap needs more than the minimum spacing), which closes about 20% of those edges, and
+# the placed pins stay 0.4 um (five M7 tracks) off the fixed clk_join and scan_enable pins
+set edge_strap_band 1.0
+set pin_m6_strap_margin 0.2
+set fixed_pin_margin 0.4
 # Each port's buffer, which for the north and south pins stands straight inside the pin
 set pin_buffer BUFx4f_ASAP7_75t_R
 

@@ -32,6 +32,7 @@ top-help:
 	@echo "make top-sources        write the bump sources into $(TOP_SIGNOFF)"
 	@echo "make top-early          signoff's early checks on the placed top"
 	@echo "make top-picture        PNG of the placed top, macros and cell density"
+	@echo "make top-pin-check      pins' clearance to the straps and to each other on the placed top"
 
 # ------------------------------------------------------------------------------
 # Top: synthesis
@@ -103,6 +104,13 @@ top-sources: top-bumps
 
 top-early: top-place
 	$(SIGNOFF) run $(TOP_SIGNOFF) --early $(TOP_BUILD)/place.odb
+
+# The pins' clearance on the placed top, before the route (TOP_PIN_ODB picks another database)
+.PHONY: top-pin-check
+TOP_PIN_ODB ?= $(TOP_BUILD)/place.odb
+top-pin-check:
+	PIN_CHECK_ODB=$(TOP_PIN_ODB) PIN_CHECK_REPORT=$(TOP_BUILD)/reports/pin_check.txt \
+	  $(OPENROAD) flow/top/pin_check.tcl
 
 .PHONY: top-picture
 top-picture: top-place
