@@ -47,15 +47,55 @@ foreach inst $locked {
 }
 puts "eco: [llength $changed] new or resized cells"
 
-# Unroute every net on a changed cell and route them again
-foreach inst $changed {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
+# Unroute every net on a changed cell and on each cell within 0.3 um of it in its row, and route
+# them again. A new or wider cell can take the access point of a neighbour's pin, and the router
+# stops (DRT-1231) on a pin whose kept wire has lost its access point.
+set eco_neighbour_reach 0.3
+set dbu [$block getDbUnitsPerMicron]
+set bin [expr {int(2.0 * $dbu)}]
+set reach [expr {int($eco_neighbour_reach * $dbu)}]
+set bins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  for {set bx [expr {[$box xMin] / $bin}]} {$bx <= [$box xMax] / $bin} {incr bx} {
+    for {set by [expr {[$box yMin] / $bin}]} {$by <= [$box yMax] / $bin} {incr by} {
+      dict lappend bins $bx,$by $inst
     }
   }
 }
+set unroute {}
+foreach inst $changed {
+  set box [$inst getBBox]
+  set x0 [expr {[$box xMin] - $reach}]
+  set y0 [$box yMin]
+  set x1 [expr {[$box xMax] + $reach}]
+  set y1 [$box yMax]
+  for {set bx [expr {$x0 / $bin}]} {$bx <= $x1 / $bin} {incr bx} {
+    for {set by [expr {$y0 / $bin}]} {$by <= $y1 / $bin} {incr by} {
+      if {![dict exists $bins $bx,$by]} continue
+      foreach other [dict get $bins $bx,$by] {
+        set obox [$other getBBox]
+        if {[$obox xMin] <= $x1 && [$obox xMax] >= $x0 && [$obox yMin] < $y1 && [$obox yMax] > $y0} {
+          dict set unroute [$other getName] $other
+        }
+      }
+    }
+  }
+}
+set nets {}
+foreach inst [dict values $unroute] {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+      dict set nets [$net getName] $net
+    }
+  }
+}
+foreach net [dict values $nets] {
+  odb::dbWire_destroy [$net getWire]
+}
+puts "eco: unrouted [dict size $nets] nets on [dict size $unroute] changed and neighbouring cells"
 global_route -end_incremental -congestion_report_file $build/reports/congestion.eco.rpt
 
 set fill_cells {}
