@@ -189,6 +189,48 @@ port into three tree roots (one before), which ``buffer_ports`` leaves alone and
 rejected (``place: port scan_enable has 3 cells on its net``). The placement now gives such an
 input its own port buffer (``buffer_split_inputs`` in ``flow/top/query.tcl``).
 
+Result of the fourth run (flow of commit ``4f6435d``, ``make top-route THREADS=8``, with the stages
+from the floorplan on rebuilt): the pin check (``make top-pin-check``) finds no pin closer than
+0.1 um to a strap or 0.05 um to another pin on the new placement; the global route has no
+overflow (wire length 1,316,259 um, 84,333 top cells after its repairs, setup -5.3 ps at SS,
+hold +15.9 ps SS and +5.6 ps FF on the global route's parasitics), and the detailed route ends
+with **no violation** after iteration 8.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - Time
+     - Violations after it
+   * - 0
+     - 34 min 17 s
+     - 40,782
+   * - 1
+     - 49 min 16 s
+     - 8,594
+   * - 2
+     - 35 min 53 s
+     - 6,906
+   * - 3
+     - 21 min 17 s
+     - 396
+   * - 4
+     - 3 min 38 s
+     - 30
+   * - 5
+     - 1 min 49 s
+     - 9
+   * - 6, 7
+     - 23 s, 14 s
+     - 5, 5
+   * - 8
+     - 3 min 15 s
+     - 0
+
+Detailed routing took 2 h 30 min (the stage 2 h 34 min, peak 37.0 GB); wire length 1,173,191 um
+(M2 207,223, M3 267,454, M4 280,144, M5 124,753, M6 208,582, M7 85,032), 1,058,628 vias;
+``check_antennas`` finds no net or pin violation.
+
 Open points
 -----------
 
