@@ -21,10 +21,13 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
 }
 
-# Repair setup, then hold with the margin that flat timing needs
+# Repair setup by sizing, threshold swaps and pin swaps, then hold with the margin that flat timing
+# needs. The buffering moves crash the resizer on the routed top (RSZ-0075 on a repeater's net,
+# then a segmentation fault), so setup repair here adds no cells.
 remove_fillers
 global_route -start_incremental
-repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_percent
+repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_percent \
+  -skip_buffering -skip_gate_cloning -skip_buffer_removal
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 
 # Legalize the new buffers around the fixed cells
