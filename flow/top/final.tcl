@@ -5,7 +5,11 @@ source [file join [file dirname [info script]] backend.tcl]
 source [file join [file dirname [info script]] .. common open.tcl]
 source [file join [file dirname [info script]] corners.tcl]
 
-open_clocked_stage eco
+# The ECO stage's database, or the routed one when make gives TOP_FINAL_FROM=route
+if {$::env(FINAL_FROM) ni {eco route}} {
+  error "final: FINAL_FROM must be eco or route, not $::env(FINAL_FROM)"
+}
+open_clocked_stage $::env(FINAL_FROM)
 
 # Write the database, DEF and netlist before extraction, which drops the router's patches
 write_db $build/final.odb

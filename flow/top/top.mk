@@ -140,7 +140,16 @@ $(eval $(call top_backend_stage,fill,global_route))
 $(eval $(call top_backend_stage,route,fill,flow/top/routing.tcl))
 $(eval $(call top_backend_stage,extract,route))
 $(eval $(call top_backend_stage,eco,extract,flow/top/routing.tcl))
-$(eval $(call top_backend_stage,final,eco))
+
+# The final database comes from the ECO stage. TOP_FINAL_FROM=route takes it from the routed
+# database instead, without the ECO's timing repairs, for a sign-off run when the ECO's detailed
+# route (which reroutes the whole top in its first iteration) cannot be waited for.
+TOP_FINAL_FROM ?= eco
+.PHONY: top-final
+top-final: top-$(TOP_FINAL_FROM)
+	@$(STAGE) final $(TOP_BUILD)/final.stamp $(TOP_BUILD)/logs/final.log \
+	  $(TOP_BUILD)/$(TOP_FINAL_FROM).stamp flow/top/final.tcl $(TOP_INPUTS) $(TOP_BACKEND) -- \
+	  env $(TOP_ENV) CLUSTER_VIEWS=$(CLUSTER_VIEWS) FINAL_FROM=$(TOP_FINAL_FROM) $(OPENROAD) flow/top/final.tcl
 
 # Stream the final DEF with the platform's KLayout setup, the cluster's GDS merged in
 # The .lyt names its LEFs relative to the DEF's folder, so it is generated for that folder,
