@@ -153,7 +153,9 @@ top-final: top-$(TOP_FINAL_FROM)
 
 # Stream the final DEF with the platform's KLayout setup, the cluster's GDS merged in
 # The .lyt names its LEFs relative to the DEF's folder, so it is generated for that folder,
-# from a run-time copy of the technology LEF. The LEFs are the top's own kit's (the bank and
+# from a run-time copy of the technology LEF. KLayout also reads every LEF in the DEF's folder,
+# where the cluster's routing abstract lies beside final.def, so the DEF is streamed from a copy
+# in a folder of its own. The LEFs are the top's own kit's (the bank and
 # carry memories), and the memories have no layout in the kit: fakeram and fakeregfile cells
 # stream empty.
 CLUSTER_GDS ?= $(CLUSTER_BUILD)/final.gds
@@ -165,16 +167,17 @@ top-gds: top-final
 	  $(MAKE) --no-print-directory top-gds-run TOP_BUILD=$(TOP_BUILD)
 
 top-gds-run:
-	mkdir -p $(TOP_BUILD)/gds
+	mkdir -p $(TOP_BUILD)/gds/def
 	cp $(call top_kit_value,TECH_LEF) $(TOP_BUILD)/gds/klayout_tech.lef
+	cp $(TOP_BUILD)/final.def $(TOP_BUILD)/gds/def/final.def
 	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py \
 	  --template $(call top_kit_value,KLAYOUT_TECH_FILE) \
 	  --output $(TOP_BUILD)/gds/klayout.lyt \
 	  --lef-files $(TOP_BUILD)/gds/klayout_tech.lef $(call top_kit_value,SC_LEF) $(call top_kit_value,ADDITIONAL_LEFS) $(CLUSTER_LEF) \
-	  --reference-dir $(TOP_BUILD)
+	  --reference-dir $(TOP_BUILD)/gds/def
 	GDS_ALLOW_EMPTY='fake.*' klayout -zz \
 	  -rd design_name=merge_join \
-	  -rd in_def=$(TOP_BUILD)/final.def \
+	  -rd in_def=$(TOP_BUILD)/gds/def/final.def \
 	  -rd in_files="$(call top_kit_value,GDS_FILES) $(abspath $(CLUSTER_GDS))" \
 	  -rd seal_file= \
 	  -rd out_file=$(TOP_BUILD)/final.gds \
