@@ -58,6 +58,48 @@ from = ["rst_join_n"]
 modes = ["func"]
 reason = "asynchronous join reset, synchronized by sync_2ff"
 
+# Output bits that no record or status field drives (doc/interface.rst, Joined records and Status
+# beat): bits 96 to 127 of each 128-bit record slot, but 96 to 113 of slot 0, which carry the
+# status beat's tiles, overflow and limit_reached
+[[allow]]
+what = "constant_output"
+names = ["m_tdata[114]", "m_tdata[115]", "m_tdata[116]", "m_tdata[117]", "m_tdata[118]",
+  "m_tdata[119]", "m_tdata[120]", "m_tdata[121]", "m_tdata[122]", "m_tdata[123]", "m_tdata[124]",
+  "m_tdata[125]", "m_tdata[126]", "m_tdata[127]", "m_tdata[224]", "m_tdata[225]", "m_tdata[226]",
+  "m_tdata[227]", "m_tdata[228]", "m_tdata[229]", "m_tdata[230]", "m_tdata[231]", "m_tdata[232]",
+  "m_tdata[233]", "m_tdata[234]", "m_tdata[235]", "m_tdata[236]", "m_tdata[237]", "m_tdata[238]",
+  "m_tdata[239]", "m_tdata[240]", "m_tdata[241]", "m_tdata[242]", "m_tdata[243]", "m_tdata[244]",
+  "m_tdata[245]", "m_tdata[246]", "m_tdata[247]", "m_tdata[248]", "m_tdata[249]", "m_tdata[250]",
+  "m_tdata[251]", "m_tdata[252]", "m_tdata[253]", "m_tdata[254]", "m_tdata[255]", "m_tdata[352]",
+  "m_tdata[353]", "m_tdata[354]", "m_tdata[355]", "m_tdata[356]", "m_tdata[357]", "m_tdata[358]",
+  "m_tdata[359]", "m_tdata[360]", "m_tdata[361]", "m_tdata[362]", "m_tdata[363]", "m_tdata[364]",
+  "m_tdata[365]", "m_tdata[366]", "m_tdata[367]", "m_tdata[368]", "m_tdata[369]", "m_tdata[370]",
+  "m_tdata[371]", "m_tdata[372]", "m_tdata[373]", "m_tdata[374]", "m_tdata[375]", "m_tdata[376]",
+  "m_tdata[377]", "m_tdata[378]", "m_tdata[379]", "m_tdata[380]", "m_tdata[381]", "m_tdata[382]",
+  "m_tdata[383]", "m_tdata[480]", "m_tdata[481]", "m_tdata[482]", "m_tdata[483]", "m_tdata[484]",
+  "m_tdata[485]", "m_tdata[486]", "m_tdata[487]", "m_tdata[488]", "m_tdata[489]", "m_tdata[490]",
+  "m_tdata[491]", "m_tdata[492]", "m_tdata[493]", "m_tdata[494]", "m_tdata[495]", "m_tdata[496]",
+  "m_tdata[497]", "m_tdata[498]", "m_tdata[499]", "m_tdata[500]", "m_tdata[501]", "m_tdata[502]",
+  "m_tdata[503]", "m_tdata[504]", "m_tdata[505]", "m_tdata[506]", "m_tdata[507]", "m_tdata[508]",
+  "m_tdata[509]", "m_tdata[510]", "m_tdata[511]"]
+reason = "bits 96 to 127 of each 128-bit record slot carry no field and are tied low in the RTL; bits 96 to 113 of slot 0 carry the status beat's fields"
+
+# TKEEP bits that the engine does not read: a record is present when tkeep[8r] is 1
+# (doc/interface.rst, Jobs)
+[[allow]]
+what = "unread_input"
+names = ["a_tkeep[1]", "a_tkeep[2]", "a_tkeep[3]", "a_tkeep[4]", "a_tkeep[5]", "a_tkeep[6]",
+  "a_tkeep[7]", "a_tkeep[9]", "a_tkeep[10]", "a_tkeep[11]", "a_tkeep[12]", "a_tkeep[13]",
+  "a_tkeep[14]", "a_tkeep[15]", "a_tkeep[17]", "a_tkeep[18]", "a_tkeep[19]", "a_tkeep[20]",
+  "a_tkeep[21]", "a_tkeep[22]", "a_tkeep[23]", "a_tkeep[25]", "a_tkeep[26]", "a_tkeep[27]",
+  "a_tkeep[28]", "a_tkeep[29]", "a_tkeep[30]", "a_tkeep[31]", "b_tkeep[1]", "b_tkeep[2]",
+  "b_tkeep[3]", "b_tkeep[4]", "b_tkeep[5]", "b_tkeep[6]", "b_tkeep[7]", "b_tkeep[9]",
+  "b_tkeep[10]", "b_tkeep[11]", "b_tkeep[12]", "b_tkeep[13]", "b_tkeep[14]", "b_tkeep[15]",
+  "b_tkeep[17]", "b_tkeep[18]", "b_tkeep[19]", "b_tkeep[20]", "b_tkeep[21]", "b_tkeep[22]",
+  "b_tkeep[23]", "b_tkeep[25]", "b_tkeep[26]", "b_tkeep[27]", "b_tkeep[28]", "b_tkeep[29]",
+  "b_tkeep[30]", "b_tkeep[31]"]
+reason = "the engine reads one TKEEP bit a record, tkeep[8r], as the interface specifies; the other bytes' bits are ignored"
+
 [[inserted]]
 hold = { scan_enable = 0 }
 ports = ["scan_in*", "scan_out*"]
