@@ -4,7 +4,7 @@ patience = 3
 
 [files]
 synth = "build/merge_join/synth.v"
-odb = "build/merge_join/final.odb"
+odb = "build/merge_join/signoff.odb"
 gds = "build/merge_join/final.gds"
 
 [[mode]]

@@ -151,25 +151,34 @@ top-final: top-$(TOP_FINAL_FROM)
 	  $(TOP_BUILD)/$(TOP_FINAL_FROM).stamp flow/top/final.tcl $(TOP_INPUTS) $(TOP_BACKEND) -- \
 	  env $(TOP_ENV) CLUSTER_VIEWS=$(CLUSTER_VIEWS) FINAL_FROM=$(TOP_FINAL_FROM) $(OPENROAD) flow/top/final.tcl
 
+# The sign-off database: the final DEF read back on the cluster's own LEF (flow/top/signoff_db.tcl)
+.PHONY: top-signoff-db
+top-signoff-db: top-final
+	@$(STAGE) signoff_db $(TOP_BUILD)/signoff_db.stamp $(TOP_BUILD)/logs/signoff_db.log \
+	  $(TOP_BUILD)/final.stamp flow/top/signoff_db.tcl $(TOP_INPUTS) $(CLUSTER_LEF) -- \
+	  env $(TOP_ENV) CLUSTER_VIEW_LEF=$(CLUSTER_LEF) $(OPENROAD) flow/top/signoff_db.tcl
+
 # Stream the final DEF with the platform's KLayout setup, the cluster's GDS merged in
 # The .lyt names its LEFs relative to the DEF's folder, so it is generated for that folder,
 # from a run-time copy of the technology LEF. KLayout also reads every LEF in the DEF's folder,
 # where the cluster's routing abstract lies beside final.def, so the DEF is streamed from a copy
-# in a folder of its own. The LEFs are the top's own kit's (the bank and
+# in a folder of its own, its generated vias renamed (flow/top/def_via_prefix.py) so that they do
+# not merge into the cluster's via cells of the same names. The LEFs are the top's own kit's (the bank and
 # carry memories), and the memories have no layout in the kit: fakeram and fakeregfile cells
 # stream empty.
 CLUSTER_GDS ?= $(CLUSTER_BUILD)/final.gds
 top_kit_value = $(shell sed -n 's/^set kit($(1)) {\(.*\)}$$/\1/p' $(TOP_BUILD)/kit.tcl)
 
 .PHONY: top-gds top-gds-run
-top-gds: top-final
-	@$(STAGE) gds $(TOP_BUILD)/gds.stamp $(TOP_BUILD)/logs/gds.log $(TOP_BUILD)/final.stamp $(CLUSTER_GDS) -- \
+top-gds: top-signoff-db
+	@$(STAGE) gds $(TOP_BUILD)/gds.stamp $(TOP_BUILD)/logs/gds.log $(TOP_BUILD)/final.stamp $(CLUSTER_GDS) \
+	  flow/top/def_via_prefix.py -- \
 	  $(MAKE) --no-print-directory top-gds-run TOP_BUILD=$(TOP_BUILD)
 
 top-gds-run:
 	mkdir -p $(TOP_BUILD)/gds/def
 	cp $(call top_kit_value,TECH_LEF) $(TOP_BUILD)/gds/klayout_tech.lef
-	cp $(TOP_BUILD)/final.def $(TOP_BUILD)/gds/def/final.def
+	$(PYTHON) flow/top/def_via_prefix.py $(TOP_BUILD)/final.def $(TOP_BUILD)/gds/def/final.def mj_
 	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py \
 	  --template $(call top_kit_value,KLAYOUT_TECH_FILE) \
 	  --output $(TOP_BUILD)/gds/klayout.lyt \
