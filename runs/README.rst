@@ -227,3 +227,21 @@ detailed routing.
      -
      - 29 after iteration 9 (38,096, 8,074, 6,270 and 228 after iterations 0 to 3)
      - 1,160,128 um of wire
+   * - ``top_detail_route`` (pins off the edge straps)
+     - top
+     - detailed route, complete after iteration 8
+     -
+     -
+     -
+     - 0 (global route)
+     - 0 (40,782, 8,594, 6,906, 396, 30, 9, 5, 5 after iterations 0 to 7)
+     - 1,173,191 um of wire; 84,333 top cells
+   * - ``top_signoff`` (final database without the ECO)
+     - top
+     - final database, GDS, sign-off without drc
+     - -41.1 ps (64 endpoints); -42.3 ps on outputs
+     - -0.64 ns
+     - -9.9 ps FF, +9.0 ps SS
+     - 0
+     - router 0; drc not run; lvs passes
+     - 12,146 um2 of cells, die 83,607 um2; 168,569 placed cells in all

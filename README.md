@@ -16,17 +16,17 @@ all signal pins on the spine-facing top edge), drawn from its GDS by `scripts/la
 **Status: not signed off.** The RTL, the testbench and the reference model are complete and pass.
 The join cluster is routed and streamed to GDS, and `signoff run signoff/join_cluster.toml` gives
 **SIGNOFF PASS** on it (28 checks passed, run at commit `dc9a2a3` on the layout built by the flow
-of `fe901ea`). The top's first detailed routes did not converge: the east-west wires of each side
-crossed the inner bank's column on as many tracks as it had (runs/top_detail_route.rst). The
-flow of `e6c6c86` makes the corridors above and below the bank row 30 um high (die 336.582 x
-248.4 um): its global route has no overflow after 3 congestion iterations, the inner columns'
-wires take 53% and 57% of their tracks, and after the global-route stage's repairs setup is met
-at SS (0.0 ps, TNS 0) and hold at both corners (+10.8 ps SS, +2.9 ps FF) on the global route's
-parasitics (runs/top_route.rst). Its detailed route converges: 38,096 violations after iteration 0, 8,074, 6,270 and 228 after
-iterations 1 to 3, 29 after iteration 9 (77,999, 34,538 and 33,058 after iterations 0 to 2 with the
-18 um corridors); it was stopped in iteration 10 and saved no database, so the top has no routed
-database, GDS or sign-off yet (runs/top_detail_route.rst). Every open item
-is listed in `signoff/pending` with its figure.
+of `fe901ea`). The top is now detail-routed with no router violation (flow of `4f6435d`: 30 um
+corridors, pins kept off the edge straps; runs/top_detail_route.rst), streamed to GDS, and has had
+its first `signoff run` without drc (runs/top_signoff.rst): of the 25 checks that apply, 18 pass
+(among them lvs, routing, placement, grid, macros, structure, equiv, gatesim, power, sdc and
+constrained; placement and routing once their stale pending rows are removed, structure, macros
+and lvs after the fixes in that record); slack, clocks, electrical, ir, rtl and size miss, goals
+lacked the bench's figure, and drc has not run on the top. Its final
+database was built from the routed one without the ECO stage (`make top-final
+TOP_FINAL_FROM=route`), whose detailed route reroutes the whole top and was stopped, so the top's
+figures below are before the ECO's repairs. Every open item is listed in `signoff/pending` with its
+figure.
 
 **RTL freeze** is declared at commit `9430690`, with the die then at 336.582 x 224.4 um (248.4 um
 high since the taller corridors, a floorplan change) and the cluster outline at 162.0 x 51.84 um
@@ -39,11 +39,12 @@ Figures name the run that made them: **bench** is `signoff run signoff/merge_joi
 lock,design,bench,coverage,mutants` (top) and the mutants of the cluster's own run, on the bench
 of commit `2072839`; **cluster sign-off** is the whole `signoff run signoff/join_cluster.toml`
 (SIGNOFF PASS) on the routed cluster built by the flow of commit `fe901ea` (cluster RTL unchanged
-since `7e10252`); **targets** is `make targets-check TOP_CHECK_ODB=build/merge_join/global_route.odb`
-on the global-route database built by the flow of commit `e6c6c86` (a database, so it reads no
-timing); **scan shift** and **flat timing** are `make scan-shift` and `make flat-timing` on the
-repaired top before the pin buffers (flow of commit `0da755c`, placement parasitics at the top);
-the other top figures come from the records in `runs/`.
+since `7e10252`); **top sign-off** is `signoff run signoff/merge_join.toml` without drc, bench,
+coverage, mutants, faults and record, with structure, macros and lvs run again after their fixes
+(runs/top_signoff.rst), on the top's final database and GDS built by the flow of commit `8c6ea69`
+without the ECO stage (route of the flow of `4f6435d`); **targets**, **scan shift** and **flat
+timing** are `make targets-check`, `make scan-shift` and `make flat-timing` on the same final
+database and netlist; the other figures come from the records in `runs/`.
 
 | Target | Required | Measured | Run | Status |
 |---|---|---|---|---|
@@ -51,26 +52,27 @@ the other top figures come from the records in `runs/`.
 | Function, coverage | bench passes; 90% lines and branches | 11 of 11 runs pass; 100% lines, 100% branches | bench | met |
 | Mutants | 85% of 30, 70% of 20 in control | top 93% (28 of 30), 100% (20 of 20); cluster 100% (30 of 30), 95% (19 of 20) | bench | met; 3 survivors argued in doc/verification.rst |
 | Join clock, cluster | 0.943 ns at SS, hold at FF | setup +28.7 ps SS, hold +7.7 ps FF, both modes | cluster sign-off | met |
-| Join clock, top | 0.943 ns at SS, hold at FF | placement parasitics after tree and repair: setup 0.0 ps, hold +10.0 ps SS, +7.6 ps FF; global-route parasitics after the global-route stage: setup 0.0 ps SS (TNS 0), hold +10.8 ps SS, +2.9 ps FF | runs/top_route.rst (flow of `e6c6c86`) | open (not detail-routed) |
-| Flat timing across both levels | no negative slack | setup -42.7 ps SS (scan_enable into a cluster gate), hold -1.9 ps FF; clusters' registers 79 ps after the spine's | flat timing | open |
-| Uncertainty, OCV, port budgets | 30/8 ps, 5%, 380/470/450/500 ps | in both levels' SDC; sdc, constrained, exceptions pass | cluster sign-off, top `--early` | met at the cluster |
+| Join clock, top | 0.943 ns at SS, hold at FF | routed extraction, without the ECO: setup -41.1 ps SS (64 endpoints), -42.3 ps on fab_out_data outputs; hold -9.9 ps FF (26 endpoints), +9.0 ps SS; the ECO's sizing reached -15.8 ps and +8.0 ps FF before its route was stopped | top sign-off, runs/top_signoff.rst | open |
+| Clock skew at the ports, top | 47.2 ps clk_join, 50 ps clk_fabric | 103.8 ps and 101.0 ps at SS | top sign-off | open |
+| Flat timing across both levels | no negative slack | setup -63.3 ps SS into the clusters' distribution inputs, -14.4 ps into their scan inputs; hold -0.0 ps FF | flat timing | open |
+| Uncertainty, OCV, port budgets | 30/8 ps, 5%, 380/470/450/500 ps | in both levels' SDC; sdc, constrained, exceptions pass at both levels | cluster sign-off, top sign-off | met |
 | Cluster utilization | 54% | 52.75% routed | targets | open (1.25 points low) |
 | Channel between clusters | <= 12 um | 12.000 um, both rows | targets | met |
-| SLVT share | <= 32% of cells | cluster 0.47%, top 3.79%, whole 2.12% | targets | met |
-| Scan chains | <= 400 flops, every chain flushes | cluster 12 of 341-342; top 84 of 341-379 (48 through the clusters); every chain returned its pattern | targets, scan shift | met (top on its repaired netlist) |
-| Static IR drop | cluster 0.6%, top 1.8% at virus power | cluster 0.38%; top, 150 mW estimate: 1.05% VDD, 1.31% VSS on the 224.4 um die with the cluster's supply pins in segments; 3.21% VDD, 2.90% VSS on the 248.4 um die with the flow's abstract, whose pins feed each cluster at one point | cluster sign-off, runs/top_early_ir.rst (`make top-ir`, flow of `e6c6c86`) | met at the cluster; top open |
-| Placed cells | about 117,000 | 83,088 + 4 x 21,059 = 167,324 | targets | open |
+| SLVT share | <= 32% of cells | cluster 0.47%, top 3.62%, whole 2.05% | targets | met |
+| Scan chains | <= 400 flops, every chain flushes | cluster 12 of 341-342; top 84 of 341-379 (48 through the clusters); every chain returned its pattern on both final netlists | targets, scan shift | met |
+| Static IR drop | cluster 0.6%, top 1.8% at virus power | cluster 0.38%; top 6.36% VDD, 5.72% VSS at 279 mW, worst inside the clusters | cluster sign-off, top sign-off | met at the cluster; top open |
+| Placed cells | about 117,000 | 84,333 + 4 x 21,059 = 168,569 | targets | open |
 | Top size | 51,000 logic cells in synthesis | 59,852 | runs/top_synth.rst | open |
 | SRAM macros | 25 | 8 + 1 at the top, 4 x 4 in the clusters | targets | met |
-| DRC, LVS | clean | cluster 0 markers, LVS clean | cluster sign-off | met at the cluster |
+| DRC, LVS | clean | cluster 0 markers, LVS clean; top: router 0 violations, LVS passes (7 of 7), drc not run | cluster sign-off, top sign-off | met at the cluster; top open (drc) |
+| Netlist against the RTL, top | equal by proof or over random cycles | final equals synthesized (equiv passes); rtl: 1,272 of 13,446 registers differ, 458 RTL and 378 netlist registers without a partner | top sign-off | open |
+| Slew, top | 320 ps data, 60 ps clock | 550 ps at 102 pins of one tie net; clock 73.7 ps TT at 9 fabric flops | top sign-off | open |
 
-![Globally routed top, cells and macros](runs/top_global_route.png)
+![Routed top, M2 to M7](runs/top_final.png)
 
-*The top after its global-route stage: the four clusters (blue), the bank columns and the carry
-memory in the spine with its 30 um corridors above and below the banks, and the spine's cells,
-drawn by `flow/top/picture.py` from the global-route database of the flow of commit `e6c6c86`.
-The channels between the clusters have no rows; the pins' buffers line the spine's north and
-south edges.*
+*The routed top (336.582 x 248.4 um) drawn from its GDS by `scripts/layout_picture.py`: the four
+clusters north and south, the spine between them with M6 (violet) and M7 (grey) over it; final
+database of the flow of commit `8c6ea69`, built without the ECO stage.*
 
 ## Building and testing
 
@@ -101,8 +103,11 @@ which signs off the cluster and the top with `signoff run`, then runs the four-s
 (`make reset-xcheck`), the scan shift simulation of both final netlists (`make scan-shift`), flat
 timing across the hierarchy in `sta` (`make flat-timing`) and the targets that the command does
 not measure (`make targets-check`), and lists the steps that failed. `make signoff-self-tests`
-shows each own check failing on its bad inputs. Today `make signoff` ends with the top's steps
-failing, because the top has no routed database.
+shows each own check failing on its bad inputs. Today `make signoff` ends with the top's sign-off
+and its own checks failing on the misses listed in `signoff/pending`. The top's final database
+comes from the ECO stage by default; `make top-final TOP_FINAL_FROM=route` builds it from the
+routed database instead, as for the figures above. `make top-pin-check` checks the placed top's
+pins against the straps and each other before the route.
 
 ## Repository
 
