@@ -243,5 +243,5 @@ detailed routing.
      - -0.64 ns
      - -9.9 ps FF, +9.0 ps SS
      - 0
-     - router 0; drc not run; lvs passes
+     - router 0; drc 52 markers of M4.W.3 on 170 of 850 windows; lvs passes
      - 12,146 um2 of cells, die 83,607 um2; 168,569 placed cells in all

@@ -54,8 +54,8 @@ crossings,frozen,placement,macros,grid,routing,antenna,power,ir,lvs,corners,para
 clocks,electrical,sdc,constrained,exceptions,rebuilt,levels,goals -j 8`` (signoff 1.6d, out
 ``build/signoff/merge_join_nodrc``), on ``final.odb`` and the first GDS; structure, macros and lvs
 were run again on their own once the fixes above were in (out ``mj_structure``, ``mj_lvs``,
-``mj_lvs2``). Not run: drc (left out until the rest passes), bench, coverage and mutants (run by
-``make ci`` on the RTL), faults and record.
+``mj_lvs2``). Not run in it: drc (left out until the rest passes, then run on its own, below),
+bench, coverage and mutants (run by ``make ci`` on the RTL), faults and record.
 
 .. list-table::
    :header-rows: 1
@@ -106,6 +106,17 @@ were run again on their own once the fixes above were in (out ``mj_structure``, 
      - bench_steps1024_cycles is measured by bench, which this run left out
 
 Each miss is in ``signoff/pending`` with its figure.
+
+DRC
+---
+
+``signoff run signoff/merge_join.toml --only drc -j 8`` (out ``build/signoff/mj_drc``, 21 min) on
+the GDS with renamed vias ran the deck on 170 of the die's 850 windows: 3 of 4 items pass, and
+rule M4.W.3 (M4 vertical width may not be an even integer multiple of its minimum width) has 52
+markers in the top's own cell, the first at (120.76, 223.70), (120.98, 223.70) and (121.24,
+227.92) um, over the north-west cluster; stock blocks break none of it. 145,810 markers fall in 16
+rules that stock blocks break too, which the check does not judge. The shapes under the markers
+have not been read yet.
 
 Own checks on the final database
 --------------------------------

@@ -22,7 +22,8 @@ its first `signoff run` without drc (runs/top_signoff.rst): of the 25 checks tha
 (among them lvs, routing, placement, grid, macros, structure, equiv, gatesim, power, sdc and
 constrained; placement and routing once their stale pending rows are removed, structure, macros
 and lvs after the fixes in that record); slack, clocks, electrical, ir, rtl and size miss, goals
-lacked the bench's figure, and drc has not run on the top. Its final
+lacked the bench's figure, and drc, run on its own on 170 of the die's 850 windows, finds 52
+markers of one rule (M4.W.3) in the top's own cell. Its final
 database was built from the routed one without the ECO stage (`make top-final
 TOP_FINAL_FROM=route`), whose detailed route reroutes the whole top and was stopped, so the top's
 figures below are before the ECO's repairs. Every open item is listed in `signoff/pending` with its
@@ -64,7 +65,7 @@ database and netlist; the other figures come from the records in `runs/`.
 | Placed cells | about 117,000 | 84,333 + 4 x 21,059 = 168,569 | targets | open |
 | Top size | 51,000 logic cells in synthesis | 59,852 | runs/top_synth.rst | open |
 | SRAM macros | 25 | 8 + 1 at the top, 4 x 4 in the clusters | targets | met |
-| DRC, LVS | clean | cluster 0 markers, LVS clean; top: router 0 violations, LVS passes (7 of 7), drc not run | cluster sign-off, top sign-off | met at the cluster; top open (drc) |
+| DRC, LVS | clean | cluster 0 markers, LVS clean; top: router 0 violations, LVS passes (7 of 7), drc on 170 of 850 windows: 52 markers of M4.W.3 in the top's own cell | cluster sign-off, top sign-off | met at the cluster; top open |
 | Netlist against the RTL, top | equal by proof or over random cycles | final equals synthesized (equiv passes); rtl: 1,272 of 13,446 registers differ, 458 RTL and 378 netlist registers without a partner | top sign-off | open |
 | Slew, top | 320 ps data, 60 ps clock | 550 ps at 102 pins of one tie net; clock 73.7 ps TT at 9 fabric flops | top sign-off | open |
 
