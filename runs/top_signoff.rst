@@ -115,8 +115,11 @@ the GDS with renamed vias ran the deck on 170 of the die's 850 windows: 3 of 4 i
 rule M4.W.3 (M4 vertical width may not be an even integer multiple of its minimum width) has 52
 markers in the top's own cell, the first at (120.76, 223.70), (120.98, 223.70) and (121.24,
 227.92) um, over the north-west cluster; stock blocks break none of it. 145,810 markers fall in 16
-rules that stock blocks break too, which the check does not judge. The shapes under the markers
-have not been read yet.
+rules that stock blocks break too, which the check does not judge. A scratch KLayout query of the
+GDS at the first three markers finds only the M4 of the cluster's own via cells there
+(``VIA_via4_5_216_96_2_1_250_58``, 0.216 x 0.096 um, and ``VIA_VIA45_1_2_58_58``), inside the
+north-west cluster, whose own drc passed with no marker. Why the deck flags them at the top has not
+been found.
 
 Own checks on the final database
 --------------------------------
