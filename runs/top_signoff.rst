@@ -145,7 +145,7 @@ Causes read and next steps
   the mean that the port budgets count from. Both are in the clocks check's skew figures. The ECO's
   sizing took setup to -15.8 ps; its route has to be run to the end.
 * The tie net: the cluster's flow runs ``repair_tie_fanout`` after ``buffer_ports``, the top's
-  placement stage did not. It does from the commit after this record: tried in a scratch session
+  placement stage did not. It does from the commit after this record: tried in a scratch OpenROAD run
   on this flow's placement database, it put 111 TIELO cells in place of the one (largest move
   1.2 um after legalization), and the tie net no longer shows among the slew violators at
   placement. The top's stages have not been run again with it, so the figures here are without it.
