@@ -195,4 +195,5 @@ include mk/checks.mk
 include mk/scan.mk
 include mk/targets.mk
 include mk/flat_timing.mk
+include mk/nested_drc.mk
 include mk/signoff.mk
