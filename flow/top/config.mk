@@ -6,6 +6,7 @@ export DESIGN_NAME = merge_join
 export DESIGN_NICKNAME = merge_join
 export SDC_FILE = $(abspath $(dir $(DESIGN_CONFIG))/../constraints/merge_join.func.sdc)
 export SYNTH_HDL_FRONTEND = slang
+export SYNTH_CANONICALIZE_TCL = $(abspath $(dir $(DESIGN_CONFIG)))/map_memories.tcl
 
 # The cluster is hardened on its own and placed four times
 export SYNTH_BLACKBOXES = join_cluster

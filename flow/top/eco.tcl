@@ -1,4 +1,4 @@
-# Merge-join top ECO on the routed database: tie fanout, setup and hold
+# Merge-join top hold ECO on the routed database
 
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] backend.tcl]
@@ -26,13 +26,6 @@ foreach inst [$block getInsts] {
 # then a segmentation fault), so setup repair here adds no cells.
 remove_fillers
 global_route -start_incremental
-
-# Give each tie cell's load a tie cell of its own beside it. Synthesis ties the 110 constant
-# m_tdata bits' output buffers to one TIELO, whose routed net crossed the south edge at 0.55 ns of
-# slew (signoff's electrical check). The new tie cells are new cells below, so they are legalized
-# and their nets, and their row neighbours' nets, are routed again.
-repair_tie_fanout [lindex $kit(TIEHI_CELL_AND_PORT) 0]/[lindex $kit(TIEHI_CELL_AND_PORT) 1]
-repair_tie_fanout [lindex $kit(TIELO_CELL_AND_PORT) 0]/[lindex $kit(TIELO_CELL_AND_PORT) 1]
 repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_percent \
   -skip_buffering -skip_gate_cloning -skip_buffer_removal
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin

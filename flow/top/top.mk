@@ -49,7 +49,7 @@ top-kit-run:
 
 top-synth: top-kit
 	@$(STAGE) synth $(TOP_BUILD)/synth.stamp $(TOP_BUILD)/logs/synth.log \
-	  $(TOP_BUILD)/kit.stamp $(TOP_RTL) $(TOP_CONFIG) $(TOP_SDC) -- \
+	  $(TOP_BUILD)/kit.stamp $(TOP_RTL) $(TOP_CONFIG) flow/top/map_memories.tcl $(TOP_SDC) -- \
 	  $(MAKE) --no-print-directory top-synth-run TOP_BUILD=$(TOP_BUILD)
 
 # Drop the parameters that the front end writes on the black box's instances, which OpenSTA can't read
