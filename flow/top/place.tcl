@@ -38,10 +38,6 @@ buffer_ports -inputs -outputs -buffer_cell $pin_buffer
 # give each such input its one buffer here, at its pin
 buffer_split_inputs {clk_join clk_fabric} $pin_buffer
 set pin_buffers [pin_buffers_to_spine {clk_join clk_fabric}]
-# Give each tie cell's load a tie cell of its own beside it: synthesis ties the 110 constant m_tdata
-# bits' output buffers to one TIELO, whose net crossed the south edge at 0.55 ns of slew
-repair_tie_fanout [lindex $kit(TIEHI_CELL_AND_PORT) 0]/[lindex $kit(TIEHI_CELL_AND_PORT) 1]
-repair_tie_fanout [lindex $kit(TIELO_CELL_AND_PORT) 0]/[lindex $kit(TIELO_CELL_AND_PORT) 1]
 detailed_placement
 
 # Buffer the long spine wires and repair slew, capacitance and fanout
@@ -67,6 +63,15 @@ report_timing_summary place
 foreach buffer $pin_buffers {
   $buffer setDoNotTouch 0
 }
+
+# Give each tie cell's load a tie cell of its own beside it
+# Synthesis ties the 110 constant m_tdata bits' output buffers to one TIELO, whose net crossed the
+# south edge at 0.55 ns of slew. The repair skips loads that are marked do-not-touch, so it runs
+# once the pin buffers are freed.
+repair_tie_fanout [lindex $kit(TIEHI_CELL_AND_PORT) 0]/[lindex $kit(TIEHI_CELL_AND_PORT) 1]
+repair_tie_fanout [lindex $kit(TIELO_CELL_AND_PORT) 0]/[lindex $kit(TIELO_CELL_AND_PORT) 1]
+detailed_placement
+check_placement -verbose
 save_stage place
 
 # Write the worst paths with their logic depth and the share of their data delay in wires
