@@ -141,10 +141,9 @@ $(eval $(call top_backend_stage,route,fill,flow/top/routing.tcl))
 $(eval $(call top_backend_stage,extract,route))
 $(eval $(call top_backend_stage,eco,extract,flow/top/routing.tcl))
 
-# The final database comes from the ECO stage. TOP_FINAL_FROM=route takes it from the routed
-# database instead, without the ECO's timing repairs, for a sign-off run when the ECO's detailed
-# route (which reroutes the whole top in its first iteration) cannot be waited for.
-TOP_FINAL_FROM ?= eco
+# The final database comes from the routed one. TOP_FINAL_FROM=eco takes it from the ECO stage,
+# whose detailed route stopped with DRT-1231 on a pin of an untouched register in iteration 2.
+TOP_FINAL_FROM ?= route
 .PHONY: top-final
 top-final: top-$(TOP_FINAL_FROM)
 	@$(STAGE) final $(TOP_BUILD)/final.stamp $(TOP_BUILD)/logs/final.log \
