@@ -245,3 +245,30 @@ detailed routing.
      - 0
      - router 0; drc 52 markers of M4.W.3 on 170 of 850 windows; lvs passes
      - 12,146 um2 of cells, die 83,607 um2; 168,569 placed cells in all
+   * - ``top_whole_signoff`` (ECO with the tie repair)
+     - top
+     - ECO stage, detailed route stopped with DRT-1231 at iteration 2
+     - -15.8 ps (extraction of the routed top after sizing)
+     -
+     - +8.0 ps FF (231 hold buffers)
+     -
+     - 8,087 and 2,147 after iterations 0 and 1
+     - 453 new or resized cells, 1,823 nets unrouted
+   * - ``top_whole_signoff`` (whole sign-off run ``top_signoff_full``)
+     - top
+     - whole ``signoff run`` on the final database without the ECO
+     - -41.1 ps (64 endpoints); -42.3 ps on outputs
+     - -0.64 ns
+     - -9.9 ps FF, +9.0 ps SS
+     - 0
+     - router 0; drc 52 markers of M4.W.3 on a nested lane memory (tool row); lvs passes
+     - 12,146 um2 of cells, die 83,607 um2; 21 checks pass
+   * - ``top_whole_signoff`` (rerun with the fixes, to global route)
+     - top
+     - synthesis to global route; skew on placement parasitics
+     - -0.3 ps
+     - -0.3 ps
+     - +2.9 ps FF, +10.9 ps SS
+     - 0
+     -
+     - 82,130 top cells, 11,987.8 um2; skew 32.0 ps clk_join, 23.9 ps clk_fabric at SS

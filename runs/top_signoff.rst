@@ -111,15 +111,24 @@ DRC
 ---
 
 ``signoff run signoff/merge_join.toml --only drc -j 8`` (out ``build/signoff/mj_drc``, 21 min) on
-the GDS with renamed vias ran the deck on 170 of the die's 850 windows: 3 of 4 items pass, and
-rule M4.W.3 (M4 vertical width may not be an even integer multiple of its minimum width) has 52
-markers in the top's own cell, the first at (120.76, 223.70), (120.98, 223.70) and (121.24,
-227.92) um, over the north-west cluster; stock blocks break none of it. 145,810 markers fall in 16
-rules that stock blocks break too, which the check does not judge. A scratch KLayout query of the
-GDS at the first three markers finds only the M4 of the cluster's own via cells there
-(``VIA_via4_5_216_96_2_1_250_58``, 0.216 x 0.096 um, and ``VIA_VIA45_1_2_58_58``), inside the
-north-west cluster, whose own drc passed with no marker. Why the deck flags them at the top has not
-been found.
+the GDS with renamed vias ran the deck on 170 of the die's 850 windows, as the check does on a die
+of this size: 3 of 4 items pass, and rule M4.W.3 (M4 vertical width may not be an even integer
+multiple of its minimum width) has 52 markers, the first at (120.76, 223.70) um; stock blocks break
+none of it. 145,810 markers fall in 16 rules that stock blocks break too, which the check does not
+judge.
+
+Each marker is a 96 nm edge of the M4 of one of the cluster's power vias
+(``VIA_via4_5_216_96_2_1_250_58`` on VSS, ``VIA_VIA45_1_2_58_58`` on VDD) onto the M4 supply pins
+of the lane memory ``g_lane[2].lane.ram.macro`` of ``u_cluster_2``. The cluster's GDS holds
+``fakeregfile_128x64`` as an empty cell. The cluster's own drc takes it as a black box drawn as its
+LEF pins, so the via's M4 merges with the pin strip there (the cluster's window 27: four shapes into
+one) and passes. The top's drc draws only the black boxes that the top places itself (its note
+lists ``fakeram7_128x64`` and ``fakeram_256x128``), so the via's M4 stands alone. This is a
+limitation of the sign-off command at a top whose partition nests a kit black box, and is listed as
+a ``tool:`` row. ``make nested-drc-check`` stands in for it: every marker of the rule must touch an
+M4 pin of a kit macro placed inside a cluster, in the cluster's DEF and the top's DEF. It passes on
+this run (26 markers on VDD and 26 on VSS of that memory, none stray) and fails on a copy with one
+marker moved by 2 um and on a copy with a malformed line (``make nested-drc-self-test``).
 
 Own checks on the final database
 --------------------------------

@@ -12,18 +12,26 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set_wire_rc -clock -layer $clock_rc_layer
 
-# Split every clock gate with more registers than a leaf net takes
+# Split every clock gate with more registers than a leaf net takes, or with registers spread
+# wider than the span below
 # The tree builder puts a gate at the end of the register tree and builds a subtree below it,
 # so the gate's clock runs ahead of its registers' by the subtree's depth and its enable loses
 # that time. Copies of the gate, each driving one group of nearby registers, need no subtree.
+# A copy whose registers spread over 228 um had the routed top's worst clock slew. A span of
+# 60 um cures it with a third of the copies and buffers that 40 um takes.
+set gate_max_span 60.0
 proc split_groups {sinks limit} {
-  if {[llength $sinks] <= $limit} {
+  if {[llength $sinks] < 2} {
     return [list $sinks]
   }
   set xs [lmap sink $sinks {lindex $sink 1}]
   set ys [lmap sink $sinks {lindex $sink 2}]
-  set index [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
-    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $sinks] <= $limit && $width + $height <= $::gate_max_span} {
+    return [list $sinks]
+  }
+  set index [expr {$width >= $height ? 1 : 2}]
   set sorted [lsort -real -index $index $sinks]
   set half [expr {[llength $sorted] / 2}]
   return [concat [split_groups [lrange $sorted 0 [expr {$half - 1}]] $limit] \
@@ -185,6 +193,11 @@ clock_tree_synthesis \
 # Move every sink that lies across a memory from its leaf buffer onto the nearest leaf net of
 # the same tree whose buffer is on the sink's side. The tree builder clusters sinks without
 # regard to the memories, and its diameter limit does not hold for the merged clusters.
+# The clock gates' tree and the registers' tree hang on the same port, so a leaf takes only
+# sinks of its own kind. A gate moved onto a register leaf clocks its registers a whole gate
+# subtree late.
+# Move as well every sink that the tree builder hung on a net above the leaves, since it is
+# clocked a stage ahead of its neighbours.
 proc across_memory {x0 y0 x1 y1} {
   foreach macro $::column_macros {
     lassign $macro cx bottom top
@@ -227,6 +240,21 @@ proc leaf_sinks {net} {
   return $sinks
 }
 
+# Whether a net drives tree buffers, leaving out the tree builder's dummy loads
+proc feeds_buffers {net} {
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm getIoType] eq "INPUT" && [is_clock_buffer $inst] && [[$inst findITerm Y] getNet] ne "NULL"} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc sink_kind {iterm} {
+  return [expr {[string match ICG* [[[$iterm getInst] getMaster] getName]] ? "gate" : "register"}]
+}
+
 set leaf_nets [dict create]
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK" || [llength [leaf_sinks $net]] == 0} continue
@@ -237,20 +265,26 @@ foreach net [$block getNets] {
     }
   }
   if {$driver eq "" || ![is_clock_buffer $driver]} continue
-  dict lappend leaf_nets [[tree_root $net] getName] [list $net {*}[scan_centre [$driver getBBox]]]
+  set root [[tree_root $net] getName]
+  foreach kind [lsort -unique [lmap iterm [leaf_sinks $net] {sink_kind $iterm}]] {
+    dict lappend leaf_nets [list $root $kind] [list $net {*}[scan_centre [$driver getBBox]]]
+  }
 }
 set moved 0
+set moved_kinds {gate 0 register 0}
 set stuck 0
-dict for {root leaves} $leaf_nets {
+dict for {key leaves} $leaf_nets {
+  set kind [lindex $key 1]
   foreach leaf $leaves {
     lassign $leaf net dx dy
     foreach iterm [leaf_sinks $net] {
+      if {[sink_kind $iterm] ne $kind} continue
       lassign [scan_centre [[$iterm getInst] getBBox]] sx sy
-      if {![across_memory $dx $dy $sx $sy]} continue
+      if {![across_memory $dx $dy $sx $sy] && ![feeds_buffers $net]} continue
       set best ""
       foreach other $leaves {
         lassign $other onet ox oy
-        if {$onet eq $net || [across_memory $ox $oy $sx $sy]} continue
+        if {$onet eq $net || [across_memory $ox $oy $sx $sy] || [feeds_buffers $onet]} continue
         if {[llength [leaf_sinks $onet]] >= $cts_leaf_max_sinks} continue
         set distance [expr {abs($ox - $sx) + abs($oy - $sy)}]
         if {$best eq "" || $distance < [lindex $best 0]} {
@@ -259,16 +293,17 @@ dict for {root leaves} $leaf_nets {
       }
       if {$best eq ""} {
         incr stuck
-        puts "cts: no leaf net on the side of [[$iterm getInst] getName] in [$net getName]'s tree"
+        puts "cts: no $kind leaf net on the side of [[$iterm getInst] getName] in [$net getName]'s tree"
         continue
       }
       $iterm disconnect
       $iterm connect [lindex $best 1]
+      dict incr moved_kinds $kind
       incr moved
     }
   }
 }
-puts "cts: $moved sinks moved to a leaf net on their side of the memories, $stuck left across"
+puts "cts: $moved sinks moved to a leaf net on their side of the memories or off a net above the leaves ([dict get $moved_kinds gate] gates, [dict get $moved_kinds register] registers), $stuck left across"
 if {$stuck} {
   error "cts: $stuck sinks remain across a memory from their leaf buffer"
 }
@@ -349,6 +384,71 @@ proc new_buffer {master name input output_name} {
   return [list $buffer $net]
 }
 
+# Buffer every net into the leaves whose loads lie far from its driver at the loads' centre
+# The tree builder's branch into the bank row drove 14 leaf buffers about 90 um away, and its
+# slew at the leaf buffers' inputs reached 156 ps at the slow corner after the route.
+# A net into the tree's inner levels keeps its driver, since a buffer there delays the whole
+# subtree below it by a stage.
+set far_load_distance 30.0
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT"} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+proc net_loads {net} {
+  return [lmap iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} continue
+    set iterm
+  }]
+}
+
+proc drives_tree_buffer {inst} {
+  if {![is_clock_buffer $inst]} {
+    return 0
+  }
+  set output [[$inst findITerm Y] getNet]
+  return [expr {$output ne "NULL" && [feeds_buffers $output]}]
+}
+
+set far 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [llength [$net getBTerms]]} continue
+  set driver [net_driver $net]
+  if {$driver eq "" || ![is_clock_buffer $driver]} continue
+  set loads [net_loads $net]
+  if {[llength $loads] < 2} continue
+  set xs 0.0
+  set ys 0.0
+  foreach iterm $loads {
+    lassign [scan_centre [[$iterm getInst] getBBox]] x y
+    set xs [expr {$xs + $x}]
+    set ys [expr {$ys + $y}]
+  }
+  set cx [expr {$xs / [llength $loads]}]
+  set cy [expr {$ys / [llength $loads]}]
+  lassign [scan_centre [$driver getBBox]] dx dy
+  set distance [expr {abs($cx - $dx) + abs($cy - $dy)}]
+  if {$distance <= $far_load_distance} continue
+  set inner [lmap iterm $loads {if {[drives_tree_buffer [$iterm getInst]]} {[$iterm getInst] getName} else continue}]
+  if {[llength $inner]} {
+    puts [format "cts: %s drove %d loads %.1f um away, left as it is above %s" [$driver getName] [llength $loads] $distance [lindex $inner 0]]
+    continue
+  }
+  incr far
+  lassign [new_buffer [[$driver getMaster] getName] clkbuf_far_$far $net clknet_far_$far] buffer far_net
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $far_net
+  }
+  place_buffer $buffer $cx $cy
+  puts [format "cts: %s drove %d loads %.1f um away, buffered at (%.1f, %.1f)" [$driver getName] [llength $loads] $distance $cx $cy]
+}
+puts "cts: $far far tree nets buffered at their loads"
+
 # Hang each memory clock pin on a new buffer beside the nearest leaf buffer's own
 # The new buffer shares the leaf buffer's input net, so the memory sees as many stages as the
 # registers next to it.
@@ -379,6 +479,191 @@ foreach memory $memories {
   place_buffer $buffer $x $py
   puts [format "cts: %s/%s on %s from %s, leaf driver %.1f um away" [$inst getName] $pin [$net getName] [$parent getName] $distance]
 }
+
+# Even out the tree's branches about each clock's mean register arrival
+# The tree builder's delay buffers balance the gates' clock pins, not the registers below
+# them, and the moves above shift some branches further. A late delay buffer is bypassed, any
+# other late branch moves to its driver's input, and an early branch gets a buffer ahead of
+# it: topmost branch first, one step a pass on the placement estimate. A driver left without
+# loads is bypassed, such as the one above a far loads' buffer.
+# A late branch moves up even when its driver has other branches.
+# The passes hold the first pass's mean, since each delayed branch raises the mean and a
+# moving mean keeps finding new branches; later passes take only branches further out, as
+# each step also shifts its neighbours by a few ps.
+set branch_tolerance 25.0
+set branch_passes 4
+set branch_hysteresis 5.0
+set branch_buffer [lindex $cts_buffers 0]
+
+proc tree_input {inst} {
+  set master [[$inst getMaster] getName]
+  if {[string match BUF* $master]} {
+    return A
+  } elseif {[string match ICG* $master]} {
+    return CLK
+  }
+  return ""
+}
+
+proc pin_arrival {iterm} {
+  set pin [sta::get_port_pin_error pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]]
+  dict for {clock corners} [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1] {
+    return [sta::time_sta_ui [lindex [dict values $corners] 0]]
+  }
+  error "cts: no clock arrival at [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+# Each tree cell's registers: clock, count, sum, min and max of their arrivals in ps
+proc branch_figures {} {
+  set ::clock_tree_built 1
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  set figures [dict create]
+  set drivers [dict create]
+  set means [dict create]
+  dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
+    set total 0.0
+    dict for {pin corners} $pins {
+      set time [sta::time_sta_ui [lindex [dict values $corners] 0]]
+      set total [expr {$total + $time}]
+      set net [[sta::sta_to_db_pin $pin] getNet]
+      while {$net ne "NULL"} {
+        if {![dict exists $drivers $net]} {
+          dict set drivers $net [net_driver $net]
+        }
+        set driver [dict get $drivers $net]
+        if {$driver eq "" || [set input [tree_input $driver]] eq ""} break
+        set name [$driver getName]
+        if {[dict exists $figures $name]} {
+          lassign [dict get $figures $name] c count sum low high
+          dict set figures $name [list $clock [incr count] [expr {$sum + $time}] [expr {min($low, $time)}] [expr {max($high, $time)}]]
+        } else {
+          dict set figures $name [list $clock 1 $time $time $time]
+        }
+        set net [[$driver findITerm $input] getNet]
+      }
+    }
+    dict set means $clock [expr {$total / [dict size $pins]}]
+  }
+  return [list $means $figures]
+}
+
+# The tree cells below a port, parents first
+proc tree_cells {port} {
+  set cells {}
+  set queue [list [[$::block findBTerm $port] getNet]]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {$net eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} continue
+      set inst [$iterm getInst]
+      set input [tree_input $inst]
+      if {$input eq "" || [[$iterm getMTerm] getName] ne $input} continue
+      lappend cells $inst
+      lappend queue [[$inst findITerm [expr {$input eq "A" ? "Y" : "GCLK"}]] getNet]
+    }
+  }
+  return $cells
+}
+
+proc bypass_buffer {inst} {
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm getIoType] eq "INPUT"} {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+}
+
+set bypassed 0
+set hopped 0
+set delayed 0
+set target {}
+for {set pass 1} {$pass <= $branch_passes} {incr pass} {
+  lassign [branch_figures] means figures
+  if {$pass == 1} {
+    set target $means
+  }
+
+  # Pick the topmost late and early branches
+  set changes {}
+  foreach port {clk_join clk_fabric} {
+    set done [dict create]
+    foreach inst [tree_cells $port] {
+      set name [$inst getName]
+      if {![dict exists $figures $name]} continue
+      set input [$inst findITerm [tree_input $inst]]
+      set parent [net_driver [$input getNet]]
+      if {$parent ne "" && [dict exists $done [$parent getName]]} {
+        dict set done $name 1
+        continue
+      }
+      lassign [dict get $figures $name] clock count sum low high
+      set mean [dict get $target $clock]
+      set offset [expr {$sum / $count - $mean}]
+      set tolerance [expr {$pass == 1 ? $branch_tolerance : $branch_tolerance + $branch_hysteresis}]
+      if {$offset > $tolerance} {
+        if {[string match delaybuf_* $name]} {
+          set delay [expr {[pin_arrival [lindex [net_loads [[$inst findITerm Y] getNet]] 0]] - [pin_arrival $input]}]
+          set action bypass
+        } elseif {$parent ne "" && [is_clock_buffer $parent]} {
+          set delay [expr {[pin_arrival $input] - [pin_arrival [$parent findITerm A]]}]
+          set action hop
+        } else {
+          continue
+        }
+        if {abs($offset - $delay) < $offset} {
+          lappend changes [list $action $inst $offset $count]
+          dict set done $name 1
+        }
+      } elseif {$offset < -$tolerance && $high - $mean < $tolerance} {
+        lappend changes [list delay $inst $offset $count]
+        dict set done $name 1
+      }
+    }
+  }
+  if {![llength $changes]} break
+
+  # Bypass, move up or delay each branch
+  foreach change $changes {
+    lassign $change action inst offset count
+    set name [$inst getName]
+    if {$action eq "bypass"} {
+      bypass_buffer $inst
+      incr bypassed
+    } elseif {$action eq "hop"} {
+      set input [$inst findITerm [tree_input $inst]]
+      set parent [net_driver [$input getNet]]
+      $input disconnect
+      $input connect [[$parent findITerm A] getNet]
+      if {![llength [net_loads [[$parent findITerm Y] getNet]]]} {
+        bypass_buffer $parent
+      }
+      incr hopped
+    } else {
+      incr delayed
+      set input [$inst findITerm [tree_input $inst]]
+      lassign [new_buffer $branch_buffer clkbuf_branch_$delayed [$input getNet] clknet_branch_$delayed] buffer net
+      $input disconnect
+      $input connect $net
+      place_buffer $buffer {*}[scan_centre [$inst getBBox]]
+    }
+    puts [format "cts: pass %d, %s %s over %d registers %+.1f ps from the mean" $pass $action $name $count $offset]
+  }
+}
+puts "cts: $bypassed delay buffers bypassed, $hopped branches moved above their driver, $delayed branches delayed"
+dict for {clock mean} $means {
+  puts [format "cts: %s registers %.1f ps, the first pass's mean %.1f ps" $clock $mean [dict get $target $clock]]
+}
+
+# Estimate again for the buffers below, which refuse parasitics that the edits above left stale
+estimate_parasitics -placement
 
 # Drive the port's wires with a strong buffer at the pin
 # The port's own driver is weak, and both trees start from the pin.
@@ -515,6 +800,7 @@ while {abs($difference) > $balance_tolerance && $added < $balance_max_buffers} {
     if {[[$iterm getInst] getName] ni $heads} {set iterm} else continue
   }] 0] getInst]
   [[$new findITerm Y] getNet] setSigType CLOCK
+  set head $cluster_head
   if {$side eq "cluster"} {
     set cluster_head [$new getName]
   }
@@ -523,8 +809,17 @@ while {abs($difference) > $balance_tolerance && $added < $balance_max_buffers} {
   set before $difference
   lassign [balance] difference top pin pin_min pin_max clusters
   puts [format "cts: %s delayed by %s, difference %.1f ps" $side $name $difference]
+
+  # Take back a buffer that overshoots further than the balance before it
+  # One buffer moves a side by 30 to 60 ps, more than twice the tolerance, and the loop would
+  # go on adding buffers to either side in turn up to its limit.
   if {($before < 0) != ($difference < 0) && abs($difference) > abs($before)} {
-    puts "cts: the last buffer overshoots, the previous balance stands closer"
+    bypass_buffer $new
+    set cluster_head $head
+    incr added -1
+    lassign [balance] difference top pin pin_min pin_max clusters
+    puts [format "cts: the last buffer overshoots, %s taken back, difference %.1f ps" $name $difference]
+    break
   }
 }
 if {abs($difference) > $balance_tolerance} {
