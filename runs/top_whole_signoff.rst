@@ -195,6 +195,9 @@ within 5 ps of its tree-stage ones.
      - one TIELO for 110 loads
      - 111 TIELO cells
 
+``make top-early`` (``signoff run --early`` on the rerun's placement database) passes lock,
+placement (taps), exceptions, constrained and sdc, with 74,562 timed endpoints.
+
 The top has not been detail-routed with this flow. The next run is ``make top-route THREADS=8``
 (about 2.5 hours), then the final database, the GDS and the whole ``signoff run``, with the IR
 changes still to be made.
