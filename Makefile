@@ -7,9 +7,17 @@ SHELL := /bin/bash
 # Tools
 FLOW_HOME ?= /opt/orfs/flow
 THREADS ?= 4
-OPENROAD := openroad -exit -no_init -threads $(THREADS)
+# Thread counts of each level's OpenROAD stages. The count is part of a stage's command, so a stage
+# run with another count is redone with its whole chain: the cluster's records are built with 4
+# threads and the top's with 8, and these defaults keep them.
+CLUSTER_THREADS ?= 4
+TOP_THREADS ?= 8
+CLUSTER_OPENROAD := openroad -exit -no_init -threads $(CLUSTER_THREADS)
+TOP_OPENROAD := openroad -exit -no_init -threads $(TOP_THREADS)
 PYTHON := python3
 SIGNOFF := signoff
+# Extra arguments of the sign-off runs of make signoff, e.g. --record to keep the figures in runs/signoff.csv
+SIGNOFF_FLAGS ?=
 STAGE := flow/common/stage.sh
 
 # Join cluster
@@ -81,7 +89,7 @@ define cluster_stage
 cluster-$(1): cluster-$(2)
 	@$$(STAGE) $(1) $$(CLUSTER_BUILD)/$(1).stamp $$(CLUSTER_BUILD)/logs/$(1).log \
 	  $$(CLUSTER_BUILD)/$(2).stamp flow/cluster/$(1).tcl $$(CLUSTER_INPUTS) $(3) -- \
-	  env $$(CLUSTER_ENV) $$(OPENROAD) flow/cluster/$(1).tcl
+	  env $$(CLUSTER_ENV) $$(CLUSTER_OPENROAD) flow/cluster/$(1).tcl
 endef
 
 $(eval $(call cluster_stage,floorplan,synth))
@@ -144,8 +152,8 @@ cluster-ci: cluster-place
 
 cluster-checks: cluster-$(CLUSTER_CHECK_STAGE)
 	mkdir -p $(CLUSTER_BUILD)/logs
-	env $(CLUSTER_ENV) CHECK_STAGE=macros $(OPENROAD) flow/cluster/checks.tcl
-	env $(CLUSTER_ENV) CHECK_STAGE=$(CLUSTER_CHECK_STAGE) $(OPENROAD) flow/cluster/checks.tcl \
+	env $(CLUSTER_ENV) CHECK_STAGE=macros $(CLUSTER_OPENROAD) flow/cluster/checks.tcl
+	env $(CLUSTER_ENV) CHECK_STAGE=$(CLUSTER_CHECK_STAGE) $(CLUSTER_OPENROAD) flow/cluster/checks.tcl \
 	  2>&1 | tee $(CLUSTER_BUILD)/logs/checks.log
 	@if grep -E 'WARNING STA-[0-9]+.*(not found|matches nothing|no .* matched)' $(CLUSTER_BUILD)/logs/checks.log; then \
 	  echo "checks: the SDC names objects that do not exist"; exit 1; fi
@@ -158,12 +166,12 @@ cluster-early: cluster-$(CLUSTER_CHECK_STAGE)
 # Full sign-off of the final database and GDS
 .PHONY: cluster-signoff
 cluster-signoff: cluster-gds
-	$(SIGNOFF) run $(CLUSTER_SIGNOFF) -j $(THREADS)
+	$(SIGNOFF) run $(CLUSTER_SIGNOFF) -j $(THREADS) $(SIGNOFF_FLAGS)
 
 # Estimate the static drop of the placed cluster at the typical corner
 .PHONY: cluster-ir
 cluster-ir: cluster-detail
-	env $(CLUSTER_ENV) CORNER=TC IR_STAGE=detail $(OPENROAD) flow/cluster/ir.tcl \
+	env $(CLUSTER_ENV) CORNER=TC IR_STAGE=detail $(CLUSTER_OPENROAD) flow/cluster/ir.tcl \
 	  2>&1 | tee $(CLUSTER_BUILD)/logs/ir.log
 
 # ------------------------------------------------------------------------------
@@ -176,7 +184,7 @@ define cluster_view
 cluster-view-$(1): cluster-$$(CLUSTER_VIEW_STAGE)
 	@$$(STAGE) view-$(1) $$(CLUSTER_BUILD)/views/$(1).stamp $$(CLUSTER_BUILD)/logs/view-$(1).log \
 	  $$(CLUSTER_BUILD)/$$(CLUSTER_VIEW_STAGE).stamp flow/cluster/views.tcl $$(CLUSTER_INPUTS) -- \
-	  env $$(CLUSTER_ENV) VIEW=$(1) CORNER=$(2) VIEW_STAGE=$$(CLUSTER_VIEW_STAGE) $$(OPENROAD) flow/cluster/views.tcl
+	  env $$(CLUSTER_ENV) VIEW=$(1) CORNER=$(2) VIEW_STAGE=$$(CLUSTER_VIEW_STAGE) $$(CLUSTER_OPENROAD) flow/cluster/views.tcl
 endef
 
 $(eval $(call cluster_view,lef,WC))

@@ -6,7 +6,7 @@ SIGNOFF_STEPS ?= cluster-signoff top-signoff nested-drc-check reset-xcheck scan-
 
 # Sign off the routed top on the signed-off cluster
 top-signoff: top-gds
-	$(SIGNOFF) run $(TOP_SIGNOFF) -j $(THREADS)
+	$(SIGNOFF) run $(TOP_SIGNOFF) -j $(THREADS) $(SIGNOFF_FLAGS)
 
 # Run every step, then list the ones that failed
 # A level whose misses are all on signoff/pending ends SIGNOFF OPEN, which make counts as passed;

@@ -69,7 +69,7 @@ define top_stage
 top-$(1): top-$(2)
 	@$$(STAGE) $(1) $$(TOP_BUILD)/$(1).stamp $$(TOP_BUILD)/logs/$(1).log \
 	  $$(TOP_BUILD)/$(2).stamp flow/top/$(1).tcl $$(TOP_INPUTS) $(3) -- \
-	  env $$(TOP_ENV) $$(OPENROAD) flow/top/$(1).tcl
+	  env $$(TOP_ENV) $$(TOP_OPENROAD) flow/top/$(1).tcl
 endef
 
 .PHONY: top-cluster-lef
@@ -97,7 +97,7 @@ top-ir: top-bumps
 top-bumps: top-pdn
 	@$(STAGE) bumps $(TOP_BUILD)/bumps.stamp $(TOP_BUILD)/logs/bumps.log \
 	  $(TOP_BUILD)/pdn.stamp flow/top/bumps.tcl $(TOP_INPUTS) -- \
-	  env $(TOP_ENV) $(OPENROAD) flow/top/bumps.tcl
+	  env $(TOP_ENV) $(TOP_OPENROAD) flow/top/bumps.tcl
 
 top-sources: top-bumps
 	$(PYTHON) flow/top/sources.py $(TOP_BUILD)/reports/sources.toml $(TOP_SIGNOFF)
@@ -110,7 +110,7 @@ top-early: top-place
 TOP_PIN_ODB ?= $(TOP_BUILD)/place.odb
 top-pin-check:
 	PIN_CHECK_ODB=$(TOP_PIN_ODB) PIN_CHECK_REPORT=$(TOP_BUILD)/reports/pin_check.txt \
-	  $(OPENROAD) flow/top/pin_check.tcl
+	  $(TOP_OPENROAD) flow/top/pin_check.tcl
 
 .PHONY: top-picture
 top-picture: top-place
@@ -130,7 +130,7 @@ define top_backend_stage
 top-$(1): top-$(2)
 	@$$(STAGE) $(1) $$(TOP_BUILD)/$(1).stamp $$(TOP_BUILD)/logs/$(1).log \
 	  $$(TOP_BUILD)/$(2).stamp flow/top/$(1).tcl $$(TOP_INPUTS) $$(TOP_BACKEND) $(3) -- \
-	  env $$(TOP_ENV) CLUSTER_VIEWS=$$(CLUSTER_VIEWS) $$(OPENROAD) flow/top/$(1).tcl
+	  env $$(TOP_ENV) CLUSTER_VIEWS=$$(CLUSTER_VIEWS) $$(TOP_OPENROAD) flow/top/$(1).tcl
 endef
 
 $(eval $(call top_backend_stage,cts,place,flow/common/scan.tcl))
@@ -148,14 +148,14 @@ TOP_FINAL_FROM ?= route
 top-final: top-$(TOP_FINAL_FROM)
 	@$(STAGE) final $(TOP_BUILD)/final.stamp $(TOP_BUILD)/logs/final.log \
 	  $(TOP_BUILD)/$(TOP_FINAL_FROM).stamp flow/top/final.tcl $(TOP_INPUTS) $(TOP_BACKEND) -- \
-	  env $(TOP_ENV) CLUSTER_VIEWS=$(CLUSTER_VIEWS) FINAL_FROM=$(TOP_FINAL_FROM) $(OPENROAD) flow/top/final.tcl
+	  env $(TOP_ENV) CLUSTER_VIEWS=$(CLUSTER_VIEWS) FINAL_FROM=$(TOP_FINAL_FROM) $(TOP_OPENROAD) flow/top/final.tcl
 
 # The sign-off database: the final DEF read back on the cluster's own LEF (flow/top/signoff_db.tcl)
 .PHONY: top-signoff-db
 top-signoff-db: top-final
 	@$(STAGE) signoff_db $(TOP_BUILD)/signoff_db.stamp $(TOP_BUILD)/logs/signoff_db.log \
 	  $(TOP_BUILD)/final.stamp flow/top/signoff_db.tcl $(TOP_INPUTS) $(CLUSTER_LEF) -- \
-	  env $(TOP_ENV) CLUSTER_VIEW_LEF=$(CLUSTER_LEF) $(OPENROAD) flow/top/signoff_db.tcl
+	  env $(TOP_ENV) CLUSTER_VIEW_LEF=$(CLUSTER_LEF) $(TOP_OPENROAD) flow/top/signoff_db.tcl
 
 # Stream the final DEF with the platform's KLayout setup, the cluster's GDS merged in
 # The .lyt names its LEFs relative to the DEF's folder, so it is generated for that folder,
