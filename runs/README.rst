@@ -272,3 +272,21 @@ detailed routing.
      - 0
      -
      - 82,130 top cells, 11,987.8 um2; skew 32.0 ps clk_join, 23.9 ps clk_fabric at SS
+   * - ``top_make_signoff`` (rerun with the fixes, detailed route)
+     - top
+     - detailed route, final database from the routed one, GDS
+     - -26.7 ps (flow's report on the final extraction)
+     -
+     - -3.2 ps FF (flow's report)
+     - 0
+     - router 0 after 9 iterations (38,671 after iteration 0); 2 h 26 min, 34.2 GB
+     - 1,160,386 um of wire, 1,040,333 vias
+   * - ``top_make_signoff`` (``make signoff`` at ``83c3623``, clean clone)
+     - both
+     - cluster SIGNOFF PASS; top sign-off and every own check
+     - -26.7 ps SS (66 endpoints); outputs pass; flat -60.1 ps
+     - -0.52 ns; flat -15.1 ns
+     - -0.7 ps FF (2 endpoints); flat -0.7 ps
+     - 0
+     - top drc passes on 170 windows; lvs passes; ir 6.37%
+     - 82,130 top cells, 11,987.8 um2; skew 31.7 ps clk_join, 25.9 ps clk_fabric; 278.3 mW
