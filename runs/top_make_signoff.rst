@@ -59,6 +59,11 @@ Every step ran; the steps that failed are the top's sign-off, flat timing and th
      - fails on placed_cells (166,366 against 117,000) and cluster_utilization (52.75%
        against 54%); the other 9 targets pass
 
+With the rtl and clocks rows removed from ``signoff/pending``, ``signoff run
+signoff/merge_join.toml -j 8 --record`` was run once more in the working tree on the same
+databases (34 min): **SIGNOFF OPEN**, 25 checks passed (the lock among them), open size, ir, slack
+and electrical, with the same figures.
+
 The top's checks, against the earlier whole run ``top_signoff_full`` (routed by the flow of
 ``4f6435d``, final of ``8c6ea69``):
 
