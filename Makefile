@@ -111,7 +111,7 @@ $(eval $(call cluster_stage,global_route,repair,flow/cluster/corners.tcl))
 $(eval $(call cluster_stage,fill,global_route))
 $(eval $(call cluster_stage,route,fill))
 $(eval $(call cluster_stage,extract,route))
-$(eval $(call cluster_stage,eco,extract,flow/cluster/corners.tcl))
+$(eval $(call cluster_stage,eco,extract,flow/cluster/corners.tcl flow/common/eco_route.tcl))
 $(eval $(call cluster_stage,final,eco,flow/cluster/corners.tcl))
 
 # Stream the final DEF with the platform's KLayout setup

@@ -235,13 +235,25 @@ lower-left corner, with VDD where i + j is even and VSS where it is odd. The top
 the spine, and M5 and M6 over the banks to their M4 supply pins. A cluster's grid is its M1 and
 M2 rails with M5 and M6 straps, and its supply pins are on M6.
 
+The M8 and M9 straps are 2.0 um wide every 3 um, at 1.0 um spacing: the widest that the deck's
+M8.W.5 and M9.W.5 allow, with the spacing of M8.S.8 and M9.S.8. The first routed top had 1.6 um
+straps every 4 um and dropped 6.37% (runs/top_make_signoff.rst), most of it along the clusters'
+supply pins, which its abstract gave as one shape for each 161 um M6 strap, so that the analysis
+drew each cluster's current through the strap's middle. The cluster's LEF view now gives each
+strap as 15 overlapping pieces over the same metal (``flow/cluster/views.tcl``), and the current
+is drawn along the strap, as its cells draw it. A solve of that run's supply network with both
+changes put the drop at 0.99%, and at 1.33% VDD and 1.37% VSS with each cluster's current spread
+evenly over its straps; neither has yet been built through routing.
+
 The hand-off asks for 3% of static drop at 1.25 times the virus power. Static drop scales with
 current, so at the virus power itself the whole path may drop 3% / 1.25 = 2.4%. Because the drops
 of the two levels add, the budget is shared: 0.6% for the cluster from its pins, and 1.8% for the
 top from the bumps to any cell or cluster pin. These are the specification's limits for the two
 levels. The load is the workload run's activity, with each SRAM's full-access power added
 (``fakeram_256x128`` 4.5 mW, ``fakeregfile_128x64`` 2.5 mW, ``fakeram7_128x64`` 2.0 mW). The
-SRAMs alone take 8 x 4.5 + 16 x 2.5 + 2.0 = 78 mW, and the whole load is expected near 150 mW.
+SRAMs alone take 8 x 4.5 + 16 x 2.5 + 2.0 = 78 mW, and the whole load was expected near 150 mW;
+the routed top draws 278.3 mW at the workload, 228.6 mW of it in the clusters and macros
+(runs/top_make_signoff.rst).
 
 Timing budgets
 --------------

@@ -111,391 +111,609 @@ reason = "scan flops are swapped and stitched into chains after synthesis"
 [power]
 # Bump sources, written by make top-sources
 sources.VDD = [
-  ["M9", 21.200, 12.000],
-  ["M9", 21.200, 13.470],
-  ["M9", 21.200, 21.470],
-  ["M9", 21.200, 28.000],
-  ["M9", 13.200, 12.000],
-  ["M9", 13.200, 13.470],
-  ["M9", 13.200, 21.470],
-  ["M9", 13.200, 28.000],
-  ["M9", 21.200, 92.000],
-  ["M9", 21.200, 93.470],
-  ["M9", 21.200, 101.470],
-  ["M9", 21.200, 108.000],
-  ["M9", 13.200, 92.000],
-  ["M9", 13.200, 93.470],
-  ["M9", 13.200, 101.470],
-  ["M9", 13.200, 108.000],
-  ["M9", 21.200, 172.000],
-  ["M9", 21.200, 173.470],
-  ["M9", 21.200, 181.470],
-  ["M9", 21.200, 188.000],
-  ["M9", 13.200, 172.000],
-  ["M9", 13.200, 173.470],
-  ["M9", 13.200, 181.470],
-  ["M9", 13.200, 188.000],
-  ["M9", 61.200, 52.000],
-  ["M9", 61.200, 53.470],
-  ["M9", 61.200, 61.470],
-  ["M9", 61.200, 68.000],
-  ["M9", 53.200, 52.000],
-  ["M9", 53.200, 53.470],
-  ["M9", 53.200, 61.470],
-  ["M9", 53.200, 68.000],
-  ["M9", 61.200, 132.000],
-  ["M9", 61.200, 133.470],
-  ["M9", 61.200, 141.470],
-  ["M9", 61.200, 148.000],
-  ["M9", 53.200, 132.000],
-  ["M9", 53.200, 133.470],
-  ["M9", 53.200, 141.470],
-  ["M9", 53.200, 148.000],
-  ["M9", 61.200, 212.000],
-  ["M9", 61.200, 213.470],
-  ["M9", 61.200, 221.470],
-  ["M9", 61.200, 228.000],
-  ["M9", 53.200, 212.000],
-  ["M9", 53.200, 213.470],
-  ["M9", 53.200, 221.470],
-  ["M9", 53.200, 228.000],
-  ["M9", 101.200, 12.000],
-  ["M9", 101.200, 13.470],
-  ["M9", 101.200, 21.470],
-  ["M9", 101.200, 28.000],
-  ["M9", 93.200, 12.000],
-  ["M9", 93.200, 13.470],
-  ["M9", 93.200, 21.470],
-  ["M9", 93.200, 28.000],
-  ["M9", 101.200, 92.000],
-  ["M9", 101.200, 93.470],
-  ["M9", 101.200, 101.470],
-  ["M9", 101.200, 108.000],
-  ["M9", 93.200, 92.000],
-  ["M9", 93.200, 93.470],
-  ["M9", 93.200, 101.470],
-  ["M9", 93.200, 108.000],
-  ["M9", 101.200, 172.000],
-  ["M9", 101.200, 173.470],
-  ["M9", 101.200, 181.470],
-  ["M9", 101.200, 188.000],
-  ["M9", 93.200, 172.000],
-  ["M9", 93.200, 173.470],
-  ["M9", 93.200, 181.470],
-  ["M9", 93.200, 188.000],
-  ["M9", 141.200, 52.000],
-  ["M9", 141.200, 53.470],
-  ["M9", 141.200, 61.470],
-  ["M9", 141.200, 68.000],
-  ["M9", 133.200, 52.000],
-  ["M9", 133.200, 53.470],
-  ["M9", 133.200, 61.470],
-  ["M9", 133.200, 68.000],
-  ["M9", 141.200, 132.000],
-  ["M9", 141.200, 133.470],
-  ["M9", 141.200, 141.470],
-  ["M9", 141.200, 148.000],
-  ["M9", 133.200, 132.000],
-  ["M9", 133.200, 133.470],
-  ["M9", 133.200, 141.470],
-  ["M9", 133.200, 148.000],
-  ["M9", 141.200, 212.000],
-  ["M9", 141.200, 213.470],
-  ["M9", 141.200, 221.470],
-  ["M9", 141.200, 228.000],
-  ["M9", 133.200, 212.000],
-  ["M9", 133.200, 213.470],
-  ["M9", 133.200, 221.470],
-  ["M9", 133.200, 228.000],
-  ["M9", 181.200, 12.000],
-  ["M9", 181.200, 13.470],
-  ["M9", 181.200, 21.470],
-  ["M9", 181.200, 28.000],
-  ["M9", 173.200, 12.000],
-  ["M9", 173.200, 13.470],
-  ["M9", 173.200, 21.470],
-  ["M9", 173.200, 28.000],
-  ["M9", 181.200, 92.000],
-  ["M9", 181.200, 93.470],
-  ["M9", 181.200, 101.470],
-  ["M9", 181.200, 108.000],
-  ["M9", 173.200, 92.000],
-  ["M9", 173.200, 93.470],
-  ["M9", 173.200, 101.470],
-  ["M9", 173.200, 108.000],
-  ["M9", 181.200, 172.000],
-  ["M9", 181.200, 173.470],
-  ["M9", 181.200, 181.470],
-  ["M9", 181.200, 188.000],
-  ["M9", 173.200, 172.000],
-  ["M9", 173.200, 173.470],
-  ["M9", 173.200, 181.470],
-  ["M9", 173.200, 188.000],
-  ["M9", 221.200, 52.000],
-  ["M9", 221.200, 53.470],
-  ["M9", 221.200, 61.470],
-  ["M9", 221.200, 68.000],
-  ["M9", 213.200, 52.000],
-  ["M9", 213.200, 53.470],
-  ["M9", 213.200, 61.470],
-  ["M9", 213.200, 68.000],
-  ["M9", 221.200, 132.000],
-  ["M9", 221.200, 133.470],
-  ["M9", 221.200, 141.470],
-  ["M9", 221.200, 148.000],
-  ["M9", 213.200, 132.000],
-  ["M9", 213.200, 133.470],
-  ["M9", 213.200, 141.470],
-  ["M9", 213.200, 148.000],
-  ["M9", 221.200, 212.000],
-  ["M9", 221.200, 213.470],
-  ["M9", 221.200, 221.470],
-  ["M9", 221.200, 228.000],
-  ["M9", 213.200, 212.000],
-  ["M9", 213.200, 213.470],
-  ["M9", 213.200, 221.470],
-  ["M9", 213.200, 228.000],
-  ["M9", 261.200, 12.000],
-  ["M9", 261.200, 13.470],
-  ["M9", 261.200, 21.470],
-  ["M9", 261.200, 28.000],
-  ["M9", 253.200, 12.000],
-  ["M9", 253.200, 13.470],
-  ["M9", 253.200, 21.470],
-  ["M9", 253.200, 28.000],
-  ["M9", 261.200, 92.000],
-  ["M9", 261.200, 93.470],
-  ["M9", 261.200, 101.470],
-  ["M9", 261.200, 108.000],
-  ["M9", 253.200, 92.000],
-  ["M9", 253.200, 93.470],
-  ["M9", 253.200, 101.470],
-  ["M9", 253.200, 108.000],
-  ["M9", 261.200, 172.000],
-  ["M9", 261.200, 173.470],
-  ["M9", 261.200, 181.470],
-  ["M9", 261.200, 188.000],
-  ["M9", 253.200, 172.000],
-  ["M9", 253.200, 173.470],
-  ["M9", 253.200, 181.470],
-  ["M9", 253.200, 188.000],
-  ["M9", 301.200, 52.000],
-  ["M9", 301.200, 53.470],
-  ["M9", 301.200, 61.470],
-  ["M9", 301.200, 68.000],
-  ["M9", 293.200, 52.000],
-  ["M9", 293.200, 53.470],
-  ["M9", 293.200, 61.470],
-  ["M9", 293.200, 68.000],
-  ["M9", 301.200, 132.000],
-  ["M9", 301.200, 133.470],
-  ["M9", 301.200, 141.470],
-  ["M9", 301.200, 148.000],
-  ["M9", 293.200, 132.000],
-  ["M9", 293.200, 133.470],
-  ["M9", 293.200, 141.470],
-  ["M9", 293.200, 148.000],
-  ["M9", 301.200, 212.000],
-  ["M9", 301.200, 213.470],
-  ["M9", 301.200, 221.470],
-  ["M9", 301.200, 228.000],
-  ["M9", 293.200, 212.000],
-  ["M9", 293.200, 213.470],
-  ["M9", 293.200, 221.470],
-  ["M9", 293.200, 228.000],
+  ["M9", 22.200, 12.000],
+  ["M9", 22.200, 16.470],
+  ["M9", 22.200, 22.470],
+  ["M9", 22.200, 28.000],
+  ["M9", 16.200, 12.000],
+  ["M9", 16.200, 16.470],
+  ["M9", 16.200, 22.470],
+  ["M9", 16.200, 28.000],
+  ["M9", 22.200, 92.000],
+  ["M9", 22.200, 94.470],
+  ["M9", 22.200, 100.470],
+  ["M9", 22.200, 106.470],
+  ["M9", 22.200, 108.000],
+  ["M9", 16.200, 92.000],
+  ["M9", 16.200, 94.470],
+  ["M9", 16.200, 100.470],
+  ["M9", 16.200, 106.470],
+  ["M9", 16.200, 108.000],
+  ["M9", 22.200, 172.000],
+  ["M9", 22.200, 172.470],
+  ["M9", 22.200, 178.470],
+  ["M9", 22.200, 184.470],
+  ["M9", 22.200, 188.000],
+  ["M9", 16.200, 172.000],
+  ["M9", 16.200, 172.470],
+  ["M9", 16.200, 178.470],
+  ["M9", 16.200, 184.470],
+  ["M9", 16.200, 188.000],
+  ["M9", 64.200, 52.000],
+  ["M9", 64.200, 52.470],
+  ["M9", 64.200, 58.470],
+  ["M9", 64.200, 64.470],
+  ["M9", 64.200, 68.000],
+  ["M9", 58.200, 52.000],
+  ["M9", 58.200, 52.470],
+  ["M9", 58.200, 58.470],
+  ["M9", 58.200, 64.470],
+  ["M9", 58.200, 68.000],
+  ["M9", 52.200, 52.000],
+  ["M9", 52.200, 52.470],
+  ["M9", 52.200, 58.470],
+  ["M9", 52.200, 64.470],
+  ["M9", 52.200, 68.000],
+  ["M9", 64.200, 132.000],
+  ["M9", 64.200, 136.470],
+  ["M9", 64.200, 142.470],
+  ["M9", 64.200, 148.000],
+  ["M9", 58.200, 132.000],
+  ["M9", 58.200, 136.470],
+  ["M9", 58.200, 142.470],
+  ["M9", 58.200, 148.000],
+  ["M9", 52.200, 132.000],
+  ["M9", 52.200, 136.470],
+  ["M9", 52.200, 142.470],
+  ["M9", 52.200, 148.000],
+  ["M9", 64.200, 212.000],
+  ["M9", 64.200, 214.470],
+  ["M9", 64.200, 220.470],
+  ["M9", 64.200, 226.470],
+  ["M9", 64.200, 228.000],
+  ["M9", 58.200, 212.000],
+  ["M9", 58.200, 214.470],
+  ["M9", 58.200, 220.470],
+  ["M9", 58.200, 226.470],
+  ["M9", 58.200, 228.000],
+  ["M9", 52.200, 212.000],
+  ["M9", 52.200, 214.470],
+  ["M9", 52.200, 220.470],
+  ["M9", 52.200, 226.470],
+  ["M9", 52.200, 228.000],
+  ["M9", 106.200, 12.000],
+  ["M9", 106.200, 16.470],
+  ["M9", 106.200, 22.470],
+  ["M9", 106.200, 28.000],
+  ["M9", 100.200, 12.000],
+  ["M9", 100.200, 16.470],
+  ["M9", 100.200, 22.470],
+  ["M9", 100.200, 28.000],
+  ["M9", 94.200, 12.000],
+  ["M9", 94.200, 16.470],
+  ["M9", 94.200, 22.470],
+  ["M9", 94.200, 28.000],
+  ["M9", 106.200, 92.000],
+  ["M9", 106.200, 94.470],
+  ["M9", 106.200, 100.470],
+  ["M9", 106.200, 106.470],
+  ["M9", 106.200, 108.000],
+  ["M9", 100.200, 92.000],
+  ["M9", 100.200, 94.470],
+  ["M9", 100.200, 100.470],
+  ["M9", 100.200, 106.470],
+  ["M9", 100.200, 108.000],
+  ["M9", 94.200, 92.000],
+  ["M9", 94.200, 94.470],
+  ["M9", 94.200, 100.470],
+  ["M9", 94.200, 106.470],
+  ["M9", 94.200, 108.000],
+  ["M9", 106.200, 172.000],
+  ["M9", 106.200, 172.470],
+  ["M9", 106.200, 178.470],
+  ["M9", 106.200, 184.470],
+  ["M9", 106.200, 188.000],
+  ["M9", 100.200, 172.000],
+  ["M9", 100.200, 172.470],
+  ["M9", 100.200, 178.470],
+  ["M9", 100.200, 184.470],
+  ["M9", 100.200, 188.000],
+  ["M9", 94.200, 172.000],
+  ["M9", 94.200, 172.470],
+  ["M9", 94.200, 178.470],
+  ["M9", 94.200, 184.470],
+  ["M9", 94.200, 188.000],
+  ["M9", 142.200, 52.000],
+  ["M9", 142.200, 52.470],
+  ["M9", 142.200, 58.470],
+  ["M9", 142.200, 64.470],
+  ["M9", 142.200, 68.000],
+  ["M9", 136.200, 52.000],
+  ["M9", 136.200, 52.470],
+  ["M9", 136.200, 58.470],
+  ["M9", 136.200, 64.470],
+  ["M9", 136.200, 68.000],
+  ["M9", 142.200, 132.000],
+  ["M9", 142.200, 136.470],
+  ["M9", 142.200, 142.470],
+  ["M9", 142.200, 148.000],
+  ["M9", 136.200, 132.000],
+  ["M9", 136.200, 136.470],
+  ["M9", 136.200, 142.470],
+  ["M9", 136.200, 148.000],
+  ["M9", 142.200, 212.000],
+  ["M9", 142.200, 214.470],
+  ["M9", 142.200, 220.470],
+  ["M9", 142.200, 226.470],
+  ["M9", 142.200, 228.000],
+  ["M9", 136.200, 212.000],
+  ["M9", 136.200, 214.470],
+  ["M9", 136.200, 220.470],
+  ["M9", 136.200, 226.470],
+  ["M9", 136.200, 228.000],
+  ["M9", 184.200, 12.000],
+  ["M9", 184.200, 16.470],
+  ["M9", 184.200, 22.470],
+  ["M9", 184.200, 28.000],
+  ["M9", 178.200, 12.000],
+  ["M9", 178.200, 16.470],
+  ["M9", 178.200, 22.470],
+  ["M9", 178.200, 28.000],
+  ["M9", 172.200, 12.000],
+  ["M9", 172.200, 16.470],
+  ["M9", 172.200, 22.470],
+  ["M9", 172.200, 28.000],
+  ["M9", 184.200, 92.000],
+  ["M9", 184.200, 94.470],
+  ["M9", 184.200, 100.470],
+  ["M9", 184.200, 106.470],
+  ["M9", 184.200, 108.000],
+  ["M9", 178.200, 92.000],
+  ["M9", 178.200, 94.470],
+  ["M9", 178.200, 100.470],
+  ["M9", 178.200, 106.470],
+  ["M9", 178.200, 108.000],
+  ["M9", 172.200, 92.000],
+  ["M9", 172.200, 94.470],
+  ["M9", 172.200, 100.470],
+  ["M9", 172.200, 106.470],
+  ["M9", 172.200, 108.000],
+  ["M9", 184.200, 172.000],
+  ["M9", 184.200, 172.470],
+  ["M9", 184.200, 178.470],
+  ["M9", 184.200, 184.470],
+  ["M9", 184.200, 188.000],
+  ["M9", 178.200, 172.000],
+  ["M9", 178.200, 172.470],
+  ["M9", 178.200, 178.470],
+  ["M9", 178.200, 184.470],
+  ["M9", 178.200, 188.000],
+  ["M9", 172.200, 172.000],
+  ["M9", 172.200, 172.470],
+  ["M9", 172.200, 178.470],
+  ["M9", 172.200, 184.470],
+  ["M9", 172.200, 188.000],
+  ["M9", 226.200, 52.000],
+  ["M9", 226.200, 52.470],
+  ["M9", 226.200, 58.470],
+  ["M9", 226.200, 64.470],
+  ["M9", 226.200, 68.000],
+  ["M9", 220.200, 52.000],
+  ["M9", 220.200, 52.470],
+  ["M9", 220.200, 58.470],
+  ["M9", 220.200, 64.470],
+  ["M9", 220.200, 68.000],
+  ["M9", 214.200, 52.000],
+  ["M9", 214.200, 52.470],
+  ["M9", 214.200, 58.470],
+  ["M9", 214.200, 64.470],
+  ["M9", 214.200, 68.000],
+  ["M9", 226.200, 132.000],
+  ["M9", 226.200, 136.470],
+  ["M9", 226.200, 142.470],
+  ["M9", 226.200, 148.000],
+  ["M9", 220.200, 132.000],
+  ["M9", 220.200, 136.470],
+  ["M9", 220.200, 142.470],
+  ["M9", 220.200, 148.000],
+  ["M9", 214.200, 132.000],
+  ["M9", 214.200, 136.470],
+  ["M9", 214.200, 142.470],
+  ["M9", 214.200, 148.000],
+  ["M9", 226.200, 212.000],
+  ["M9", 226.200, 214.470],
+  ["M9", 226.200, 220.470],
+  ["M9", 226.200, 226.470],
+  ["M9", 226.200, 228.000],
+  ["M9", 220.200, 212.000],
+  ["M9", 220.200, 214.470],
+  ["M9", 220.200, 220.470],
+  ["M9", 220.200, 226.470],
+  ["M9", 220.200, 228.000],
+  ["M9", 214.200, 212.000],
+  ["M9", 214.200, 214.470],
+  ["M9", 214.200, 220.470],
+  ["M9", 214.200, 226.470],
+  ["M9", 214.200, 228.000],
+  ["M9", 262.200, 12.000],
+  ["M9", 262.200, 16.470],
+  ["M9", 262.200, 22.470],
+  ["M9", 262.200, 28.000],
+  ["M9", 256.200, 12.000],
+  ["M9", 256.200, 16.470],
+  ["M9", 256.200, 22.470],
+  ["M9", 256.200, 28.000],
+  ["M9", 262.200, 92.000],
+  ["M9", 262.200, 94.470],
+  ["M9", 262.200, 100.470],
+  ["M9", 262.200, 106.470],
+  ["M9", 262.200, 108.000],
+  ["M9", 256.200, 92.000],
+  ["M9", 256.200, 94.470],
+  ["M9", 256.200, 100.470],
+  ["M9", 256.200, 106.470],
+  ["M9", 256.200, 108.000],
+  ["M9", 262.200, 172.000],
+  ["M9", 262.200, 172.470],
+  ["M9", 262.200, 178.470],
+  ["M9", 262.200, 184.470],
+  ["M9", 262.200, 188.000],
+  ["M9", 256.200, 172.000],
+  ["M9", 256.200, 172.470],
+  ["M9", 256.200, 178.470],
+  ["M9", 256.200, 184.470],
+  ["M9", 256.200, 188.000],
+  ["M9", 304.200, 52.000],
+  ["M9", 304.200, 52.470],
+  ["M9", 304.200, 58.470],
+  ["M9", 304.200, 64.470],
+  ["M9", 304.200, 68.000],
+  ["M9", 298.200, 52.000],
+  ["M9", 298.200, 52.470],
+  ["M9", 298.200, 58.470],
+  ["M9", 298.200, 64.470],
+  ["M9", 298.200, 68.000],
+  ["M9", 292.200, 52.000],
+  ["M9", 292.200, 52.470],
+  ["M9", 292.200, 58.470],
+  ["M9", 292.200, 64.470],
+  ["M9", 292.200, 68.000],
+  ["M9", 304.200, 132.000],
+  ["M9", 304.200, 136.470],
+  ["M9", 304.200, 142.470],
+  ["M9", 304.200, 148.000],
+  ["M9", 298.200, 132.000],
+  ["M9", 298.200, 136.470],
+  ["M9", 298.200, 142.470],
+  ["M9", 298.200, 148.000],
+  ["M9", 292.200, 132.000],
+  ["M9", 292.200, 136.470],
+  ["M9", 292.200, 142.470],
+  ["M9", 292.200, 148.000],
+  ["M9", 304.200, 212.000],
+  ["M9", 304.200, 214.470],
+  ["M9", 304.200, 220.470],
+  ["M9", 304.200, 226.470],
+  ["M9", 304.200, 228.000],
+  ["M9", 298.200, 212.000],
+  ["M9", 298.200, 214.470],
+  ["M9", 298.200, 220.470],
+  ["M9", 298.200, 226.470],
+  ["M9", 298.200, 228.000],
+  ["M9", 292.200, 212.000],
+  ["M9", 292.200, 214.470],
+  ["M9", 292.200, 220.470],
+  ["M9", 292.200, 226.470],
+  ["M9", 292.200, 228.000],
 ]
 sources.VSS = [
   ["M9", 25.200, 52.000],
-  ["M9", 25.200, 57.470],
-  ["M9", 25.200, 65.470],
+  ["M9", 25.200, 55.470],
+  ["M9", 25.200, 61.470],
+  ["M9", 25.200, 67.470],
   ["M9", 25.200, 68.000],
-  ["M9", 17.200, 52.000],
-  ["M9", 17.200, 57.470],
-  ["M9", 17.200, 65.470],
-  ["M9", 17.200, 68.000],
+  ["M9", 19.200, 52.000],
+  ["M9", 19.200, 55.470],
+  ["M9", 19.200, 61.470],
+  ["M9", 19.200, 67.470],
+  ["M9", 19.200, 68.000],
+  ["M9", 13.200, 52.000],
+  ["M9", 13.200, 55.470],
+  ["M9", 13.200, 61.470],
+  ["M9", 13.200, 67.470],
+  ["M9", 13.200, 68.000],
   ["M9", 25.200, 132.000],
-  ["M9", 25.200, 137.470],
+  ["M9", 25.200, 133.470],
+  ["M9", 25.200, 139.470],
   ["M9", 25.200, 145.470],
   ["M9", 25.200, 148.000],
-  ["M9", 17.200, 132.000],
-  ["M9", 17.200, 137.470],
-  ["M9", 17.200, 145.470],
-  ["M9", 17.200, 148.000],
+  ["M9", 19.200, 132.000],
+  ["M9", 19.200, 133.470],
+  ["M9", 19.200, 139.470],
+  ["M9", 19.200, 145.470],
+  ["M9", 19.200, 148.000],
+  ["M9", 13.200, 132.000],
+  ["M9", 13.200, 133.470],
+  ["M9", 13.200, 139.470],
+  ["M9", 13.200, 145.470],
+  ["M9", 13.200, 148.000],
   ["M9", 25.200, 212.000],
   ["M9", 25.200, 217.470],
-  ["M9", 25.200, 225.470],
+  ["M9", 25.200, 223.470],
   ["M9", 25.200, 228.000],
-  ["M9", 17.200, 212.000],
-  ["M9", 17.200, 217.470],
-  ["M9", 17.200, 225.470],
-  ["M9", 17.200, 228.000],
-  ["M9", 65.200, 12.000],
-  ["M9", 65.200, 17.470],
-  ["M9", 65.200, 25.470],
-  ["M9", 65.200, 28.000],
-  ["M9", 57.200, 12.000],
-  ["M9", 57.200, 17.470],
-  ["M9", 57.200, 25.470],
-  ["M9", 57.200, 28.000],
-  ["M9", 65.200, 92.000],
-  ["M9", 65.200, 97.470],
-  ["M9", 65.200, 105.470],
-  ["M9", 65.200, 108.000],
-  ["M9", 57.200, 92.000],
-  ["M9", 57.200, 97.470],
-  ["M9", 57.200, 105.470],
-  ["M9", 57.200, 108.000],
-  ["M9", 65.200, 172.000],
-  ["M9", 65.200, 177.470],
-  ["M9", 65.200, 185.470],
-  ["M9", 65.200, 188.000],
-  ["M9", 57.200, 172.000],
-  ["M9", 57.200, 177.470],
-  ["M9", 57.200, 185.470],
-  ["M9", 57.200, 188.000],
-  ["M9", 105.200, 52.000],
-  ["M9", 105.200, 57.470],
-  ["M9", 105.200, 65.470],
-  ["M9", 105.200, 68.000],
+  ["M9", 19.200, 212.000],
+  ["M9", 19.200, 217.470],
+  ["M9", 19.200, 223.470],
+  ["M9", 19.200, 228.000],
+  ["M9", 13.200, 212.000],
+  ["M9", 13.200, 217.470],
+  ["M9", 13.200, 223.470],
+  ["M9", 13.200, 228.000],
+  ["M9", 67.200, 12.000],
+  ["M9", 67.200, 13.470],
+  ["M9", 67.200, 19.470],
+  ["M9", 67.200, 25.470],
+  ["M9", 67.200, 28.000],
+  ["M9", 61.200, 12.000],
+  ["M9", 61.200, 13.470],
+  ["M9", 61.200, 19.470],
+  ["M9", 61.200, 25.470],
+  ["M9", 61.200, 28.000],
+  ["M9", 55.200, 12.000],
+  ["M9", 55.200, 13.470],
+  ["M9", 55.200, 19.470],
+  ["M9", 55.200, 25.470],
+  ["M9", 55.200, 28.000],
+  ["M9", 67.200, 92.000],
+  ["M9", 67.200, 97.470],
+  ["M9", 67.200, 103.470],
+  ["M9", 67.200, 108.000],
+  ["M9", 61.200, 92.000],
+  ["M9", 61.200, 97.470],
+  ["M9", 61.200, 103.470],
+  ["M9", 61.200, 108.000],
+  ["M9", 55.200, 92.000],
+  ["M9", 55.200, 97.470],
+  ["M9", 55.200, 103.470],
+  ["M9", 55.200, 108.000],
+  ["M9", 67.200, 172.000],
+  ["M9", 67.200, 175.470],
+  ["M9", 67.200, 181.470],
+  ["M9", 67.200, 187.470],
+  ["M9", 67.200, 188.000],
+  ["M9", 61.200, 172.000],
+  ["M9", 61.200, 175.470],
+  ["M9", 61.200, 181.470],
+  ["M9", 61.200, 187.470],
+  ["M9", 61.200, 188.000],
+  ["M9", 55.200, 172.000],
+  ["M9", 55.200, 175.470],
+  ["M9", 55.200, 181.470],
+  ["M9", 55.200, 187.470],
+  ["M9", 55.200, 188.000],
+  ["M9", 103.200, 52.000],
+  ["M9", 103.200, 55.470],
+  ["M9", 103.200, 61.470],
+  ["M9", 103.200, 67.470],
+  ["M9", 103.200, 68.000],
   ["M9", 97.200, 52.000],
-  ["M9", 97.200, 57.470],
-  ["M9", 97.200, 65.470],
+  ["M9", 97.200, 55.470],
+  ["M9", 97.200, 61.470],
+  ["M9", 97.200, 67.470],
   ["M9", 97.200, 68.000],
-  ["M9", 105.200, 132.000],
-  ["M9", 105.200, 137.470],
-  ["M9", 105.200, 145.470],
-  ["M9", 105.200, 148.000],
+  ["M9", 103.200, 132.000],
+  ["M9", 103.200, 133.470],
+  ["M9", 103.200, 139.470],
+  ["M9", 103.200, 145.470],
+  ["M9", 103.200, 148.000],
   ["M9", 97.200, 132.000],
-  ["M9", 97.200, 137.470],
+  ["M9", 97.200, 133.470],
+  ["M9", 97.200, 139.470],
   ["M9", 97.200, 145.470],
   ["M9", 97.200, 148.000],
-  ["M9", 105.200, 212.000],
-  ["M9", 105.200, 217.470],
-  ["M9", 105.200, 225.470],
-  ["M9", 105.200, 228.000],
+  ["M9", 103.200, 212.000],
+  ["M9", 103.200, 217.470],
+  ["M9", 103.200, 223.470],
+  ["M9", 103.200, 228.000],
   ["M9", 97.200, 212.000],
   ["M9", 97.200, 217.470],
-  ["M9", 97.200, 225.470],
+  ["M9", 97.200, 223.470],
   ["M9", 97.200, 228.000],
   ["M9", 145.200, 12.000],
-  ["M9", 145.200, 17.470],
+  ["M9", 145.200, 13.470],
+  ["M9", 145.200, 19.470],
   ["M9", 145.200, 25.470],
   ["M9", 145.200, 28.000],
-  ["M9", 137.200, 12.000],
-  ["M9", 137.200, 17.470],
-  ["M9", 137.200, 25.470],
-  ["M9", 137.200, 28.000],
+  ["M9", 139.200, 12.000],
+  ["M9", 139.200, 13.470],
+  ["M9", 139.200, 19.470],
+  ["M9", 139.200, 25.470],
+  ["M9", 139.200, 28.000],
+  ["M9", 133.200, 12.000],
+  ["M9", 133.200, 13.470],
+  ["M9", 133.200, 19.470],
+  ["M9", 133.200, 25.470],
+  ["M9", 133.200, 28.000],
   ["M9", 145.200, 92.000],
   ["M9", 145.200, 97.470],
-  ["M9", 145.200, 105.470],
+  ["M9", 145.200, 103.470],
   ["M9", 145.200, 108.000],
-  ["M9", 137.200, 92.000],
-  ["M9", 137.200, 97.470],
-  ["M9", 137.200, 105.470],
-  ["M9", 137.200, 108.000],
+  ["M9", 139.200, 92.000],
+  ["M9", 139.200, 97.470],
+  ["M9", 139.200, 103.470],
+  ["M9", 139.200, 108.000],
+  ["M9", 133.200, 92.000],
+  ["M9", 133.200, 97.470],
+  ["M9", 133.200, 103.470],
+  ["M9", 133.200, 108.000],
   ["M9", 145.200, 172.000],
-  ["M9", 145.200, 177.470],
-  ["M9", 145.200, 185.470],
+  ["M9", 145.200, 175.470],
+  ["M9", 145.200, 181.470],
+  ["M9", 145.200, 187.470],
   ["M9", 145.200, 188.000],
-  ["M9", 137.200, 172.000],
-  ["M9", 137.200, 177.470],
-  ["M9", 137.200, 185.470],
-  ["M9", 137.200, 188.000],
-  ["M9", 185.200, 52.000],
-  ["M9", 185.200, 57.470],
-  ["M9", 185.200, 65.470],
-  ["M9", 185.200, 68.000],
-  ["M9", 177.200, 52.000],
-  ["M9", 177.200, 57.470],
-  ["M9", 177.200, 65.470],
-  ["M9", 177.200, 68.000],
-  ["M9", 185.200, 132.000],
-  ["M9", 185.200, 137.470],
-  ["M9", 185.200, 145.470],
-  ["M9", 185.200, 148.000],
-  ["M9", 177.200, 132.000],
-  ["M9", 177.200, 137.470],
-  ["M9", 177.200, 145.470],
-  ["M9", 177.200, 148.000],
-  ["M9", 185.200, 212.000],
-  ["M9", 185.200, 217.470],
-  ["M9", 185.200, 225.470],
-  ["M9", 185.200, 228.000],
-  ["M9", 177.200, 212.000],
-  ["M9", 177.200, 217.470],
-  ["M9", 177.200, 225.470],
-  ["M9", 177.200, 228.000],
-  ["M9", 225.200, 12.000],
-  ["M9", 225.200, 17.470],
-  ["M9", 225.200, 25.470],
-  ["M9", 225.200, 28.000],
+  ["M9", 139.200, 172.000],
+  ["M9", 139.200, 175.470],
+  ["M9", 139.200, 181.470],
+  ["M9", 139.200, 187.470],
+  ["M9", 139.200, 188.000],
+  ["M9", 133.200, 172.000],
+  ["M9", 133.200, 175.470],
+  ["M9", 133.200, 181.470],
+  ["M9", 133.200, 187.470],
+  ["M9", 133.200, 188.000],
+  ["M9", 187.200, 52.000],
+  ["M9", 187.200, 55.470],
+  ["M9", 187.200, 61.470],
+  ["M9", 187.200, 67.470],
+  ["M9", 187.200, 68.000],
+  ["M9", 181.200, 52.000],
+  ["M9", 181.200, 55.470],
+  ["M9", 181.200, 61.470],
+  ["M9", 181.200, 67.470],
+  ["M9", 181.200, 68.000],
+  ["M9", 175.200, 52.000],
+  ["M9", 175.200, 55.470],
+  ["M9", 175.200, 61.470],
+  ["M9", 175.200, 67.470],
+  ["M9", 175.200, 68.000],
+  ["M9", 187.200, 132.000],
+  ["M9", 187.200, 133.470],
+  ["M9", 187.200, 139.470],
+  ["M9", 187.200, 145.470],
+  ["M9", 187.200, 148.000],
+  ["M9", 181.200, 132.000],
+  ["M9", 181.200, 133.470],
+  ["M9", 181.200, 139.470],
+  ["M9", 181.200, 145.470],
+  ["M9", 181.200, 148.000],
+  ["M9", 175.200, 132.000],
+  ["M9", 175.200, 133.470],
+  ["M9", 175.200, 139.470],
+  ["M9", 175.200, 145.470],
+  ["M9", 175.200, 148.000],
+  ["M9", 187.200, 212.000],
+  ["M9", 187.200, 217.470],
+  ["M9", 187.200, 223.470],
+  ["M9", 187.200, 228.000],
+  ["M9", 181.200, 212.000],
+  ["M9", 181.200, 217.470],
+  ["M9", 181.200, 223.470],
+  ["M9", 181.200, 228.000],
+  ["M9", 175.200, 212.000],
+  ["M9", 175.200, 217.470],
+  ["M9", 175.200, 223.470],
+  ["M9", 175.200, 228.000],
+  ["M9", 223.200, 12.000],
+  ["M9", 223.200, 13.470],
+  ["M9", 223.200, 19.470],
+  ["M9", 223.200, 25.470],
+  ["M9", 223.200, 28.000],
   ["M9", 217.200, 12.000],
-  ["M9", 217.200, 17.470],
+  ["M9", 217.200, 13.470],
+  ["M9", 217.200, 19.470],
   ["M9", 217.200, 25.470],
   ["M9", 217.200, 28.000],
-  ["M9", 225.200, 92.000],
-  ["M9", 225.200, 97.470],
-  ["M9", 225.200, 105.470],
-  ["M9", 225.200, 108.000],
+  ["M9", 223.200, 92.000],
+  ["M9", 223.200, 97.470],
+  ["M9", 223.200, 103.470],
+  ["M9", 223.200, 108.000],
   ["M9", 217.200, 92.000],
   ["M9", 217.200, 97.470],
-  ["M9", 217.200, 105.470],
+  ["M9", 217.200, 103.470],
   ["M9", 217.200, 108.000],
-  ["M9", 225.200, 172.000],
-  ["M9", 225.200, 177.470],
-  ["M9", 225.200, 185.470],
-  ["M9", 225.200, 188.000],
+  ["M9", 223.200, 172.000],
+  ["M9", 223.200, 175.470],
+  ["M9", 223.200, 181.470],
+  ["M9", 223.200, 187.470],
+  ["M9", 223.200, 188.000],
   ["M9", 217.200, 172.000],
-  ["M9", 217.200, 177.470],
-  ["M9", 217.200, 185.470],
+  ["M9", 217.200, 175.470],
+  ["M9", 217.200, 181.470],
+  ["M9", 217.200, 187.470],
   ["M9", 217.200, 188.000],
   ["M9", 265.200, 52.000],
-  ["M9", 265.200, 57.470],
-  ["M9", 265.200, 65.470],
+  ["M9", 265.200, 55.470],
+  ["M9", 265.200, 61.470],
+  ["M9", 265.200, 67.470],
   ["M9", 265.200, 68.000],
-  ["M9", 257.200, 52.000],
-  ["M9", 257.200, 57.470],
-  ["M9", 257.200, 65.470],
-  ["M9", 257.200, 68.000],
+  ["M9", 259.200, 52.000],
+  ["M9", 259.200, 55.470],
+  ["M9", 259.200, 61.470],
+  ["M9", 259.200, 67.470],
+  ["M9", 259.200, 68.000],
+  ["M9", 253.200, 52.000],
+  ["M9", 253.200, 55.470],
+  ["M9", 253.200, 61.470],
+  ["M9", 253.200, 67.470],
+  ["M9", 253.200, 68.000],
   ["M9", 265.200, 132.000],
-  ["M9", 265.200, 137.470],
+  ["M9", 265.200, 133.470],
+  ["M9", 265.200, 139.470],
   ["M9", 265.200, 145.470],
   ["M9", 265.200, 148.000],
-  ["M9", 257.200, 132.000],
-  ["M9", 257.200, 137.470],
-  ["M9", 257.200, 145.470],
-  ["M9", 257.200, 148.000],
+  ["M9", 259.200, 132.000],
+  ["M9", 259.200, 133.470],
+  ["M9", 259.200, 139.470],
+  ["M9", 259.200, 145.470],
+  ["M9", 259.200, 148.000],
+  ["M9", 253.200, 132.000],
+  ["M9", 253.200, 133.470],
+  ["M9", 253.200, 139.470],
+  ["M9", 253.200, 145.470],
+  ["M9", 253.200, 148.000],
   ["M9", 265.200, 212.000],
   ["M9", 265.200, 217.470],
-  ["M9", 265.200, 225.470],
+  ["M9", 265.200, 223.470],
   ["M9", 265.200, 228.000],
-  ["M9", 257.200, 212.000],
-  ["M9", 257.200, 217.470],
-  ["M9", 257.200, 225.470],
-  ["M9", 257.200, 228.000],
-  ["M9", 305.200, 12.000],
-  ["M9", 305.200, 17.470],
-  ["M9", 305.200, 25.470],
-  ["M9", 305.200, 28.000],
-  ["M9", 297.200, 12.000],
-  ["M9", 297.200, 17.470],
-  ["M9", 297.200, 25.470],
-  ["M9", 297.200, 28.000],
-  ["M9", 305.200, 92.000],
-  ["M9", 305.200, 97.470],
-  ["M9", 305.200, 105.470],
-  ["M9", 305.200, 108.000],
-  ["M9", 297.200, 92.000],
-  ["M9", 297.200, 97.470],
-  ["M9", 297.200, 105.470],
-  ["M9", 297.200, 108.000],
-  ["M9", 305.200, 172.000],
-  ["M9", 305.200, 177.470],
-  ["M9", 305.200, 185.470],
-  ["M9", 305.200, 188.000],
-  ["M9", 297.200, 172.000],
-  ["M9", 297.200, 177.470],
-  ["M9", 297.200, 185.470],
-  ["M9", 297.200, 188.000],
+  ["M9", 259.200, 212.000],
+  ["M9", 259.200, 217.470],
+  ["M9", 259.200, 223.470],
+  ["M9", 259.200, 228.000],
+  ["M9", 253.200, 212.000],
+  ["M9", 253.200, 217.470],
+  ["M9", 253.200, 223.470],
+  ["M9", 253.200, 228.000],
+  ["M9", 307.200, 12.000],
+  ["M9", 307.200, 13.470],
+  ["M9", 307.200, 19.470],
+  ["M9", 307.200, 25.470],
+  ["M9", 307.200, 28.000],
+  ["M9", 301.200, 12.000],
+  ["M9", 301.200, 13.470],
+  ["M9", 301.200, 19.470],
+  ["M9", 301.200, 25.470],
+  ["M9", 301.200, 28.000],
+  ["M9", 295.200, 12.000],
+  ["M9", 295.200, 13.470],
+  ["M9", 295.200, 19.470],
+  ["M9", 295.200, 25.470],
+  ["M9", 295.200, 28.000],
+  ["M9", 307.200, 92.000],
+  ["M9", 307.200, 97.470],
+  ["M9", 307.200, 103.470],
+  ["M9", 307.200, 108.000],
+  ["M9", 301.200, 92.000],
+  ["M9", 301.200, 97.470],
+  ["M9", 301.200, 103.470],
+  ["M9", 301.200, 108.000],
+  ["M9", 295.200, 92.000],
+  ["M9", 295.200, 97.470],
+  ["M9", 295.200, 103.470],
+  ["M9", 295.200, 108.000],
+  ["M9", 307.200, 172.000],
+  ["M9", 307.200, 175.470],
+  ["M9", 307.200, 181.470],
+  ["M9", 307.200, 187.470],
+  ["M9", 307.200, 188.000],
+  ["M9", 301.200, 172.000],
+  ["M9", 301.200, 175.470],
+  ["M9", 301.200, 181.470],
+  ["M9", 301.200, 187.470],
+  ["M9", 301.200, 188.000],
+  ["M9", 295.200, 172.000],
+  ["M9", 295.200, 175.470],
+  ["M9", 295.200, 181.470],
+  ["M9", 295.200, 187.470],
+  ["M9", 295.200, 188.000],
 ]
 # End of bump sources

@@ -3,6 +3,7 @@
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] .. common open.tcl]
 source [file join [file dirname [info script]] corners.tcl]
+source [file join [file dirname [info script]] .. common eco_route.tcl]
 
 # Time the routed cluster on its own extraction
 open_clocked_stage route
@@ -64,7 +65,8 @@ filler_placement $fill_cells
 global_connect
 check_placement -verbose
 
-detailed_route \
+# A stop on a pin without access point (DRT-1231) unroutes its net and routes again
+eco_detailed_route $build/logs/eco.log 4 \
   -droute_end_iter $detail_route_iterations \
   -output_drc $build/reports/eco.drc.rpt \
   -verbose 1

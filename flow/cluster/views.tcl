@@ -8,8 +8,56 @@ set views $build/views
 file mkdir $views
 
 # Write the LEF, with every layer that the cluster uses blocked
+# A supply pin of the abstract is one shape for each M6 strap of the cluster's grid, and the top's
+# static drop analysis draws a block's whole current through the middle of each pin shape, as if
+# the cells under a 161 um strap hung at its centre. The cells draw their current all along the
+# straps, so the abstract gives each strap as overlapping pieces of about 11 um, over the same
+# metal, and the analysis spreads the current over the pieces' middles.
+set supply_pin_pieces 15
+set supply_pin_overlap 0.048
+proc split_supply_pins {block layer_name pieces overlap} {
+  set dbu [$block getDbUnitsPerMicron]
+  set reach [expr {int(round($overlap * $dbu / 2))}]
+  set made 0
+  foreach name {VDD VSS} {
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+      error "views: no $name pin to split"
+    }
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        set layer [$box getTechLayer]
+        if {[$layer getName] ne $layer_name} continue
+        set x0 [$box xMin]; set y0 [$box yMin]; set x1 [$box xMax]; set y1 [$box yMax]
+        # Split along the strap's length
+        set horizontal [expr {$x1 - $x0 >= $y1 - $y0}]
+        set lo [expr {$horizontal ? $x0 : $y0}]
+        set hi [expr {$horizontal ? $x1 : $y1}]
+        set step [expr {double($hi - $lo) / $pieces}]
+        odb::dbBox_destroy $box
+        for {set k 0} {$k < $pieces} {incr k} {
+          set a [expr {max($lo, int(round($lo + $k * $step)) - $reach)}]
+          set b [expr {min($hi, int(round($lo + ($k + 1) * $step)) + $reach)}]
+          if {$horizontal} {
+            odb::dbBox_create $bpin $layer $a $y0 $b $y1
+          } else {
+            odb::dbBox_create $bpin $layer $x0 $a $x1 $b
+          }
+          incr made
+        }
+      }
+    }
+  }
+  if {$made == 0} {
+    error "views: no $layer_name supply pin shape to split"
+  }
+  return $made
+}
+
 if {$view eq "lef"} {
   read_db $build/$::env(VIEW_STAGE).odb
+  set made [split_supply_pins [ord::get_db_block] $supply_pin_layer $supply_pin_pieces $supply_pin_overlap]
+  puts "views: supply pins written as $made shapes on $supply_pin_layer"
   write_abstract_lef -bloat_occupied_layers $views/join_cluster.lef
   puts "views: wrote $views/join_cluster.lef"
   exit

@@ -5,6 +5,7 @@ source [file join [file dirname [info script]] backend.tcl]
 source [file join [file dirname [info script]] .. common open.tcl]
 source [file join [file dirname [info script]] corners.tcl]
 source [file join [file dirname [info script]] routing.tcl]
+source [file join [file dirname [info script]] .. common eco_route.tcl]
 
 # Time the routed top on its own extraction
 open_clocked_stage route
@@ -115,55 +116,11 @@ check_placement -verbose
 # global route's range only to keep M7 open over the clusters (routing.tcl)
 set_routing_layers -signal M2-M7 -clock M4-M7
 
-# The router can still stop on a pin of an untouched cell whose kept wire lost its access point
-# (DRT-1231), and it names the pin only in the log, which the stage runner writes to
-# logs/eco.log. Such a pin's net is unrouted too, and the route started again, at most
-# eco_route_attempts times in all; any other error, or a stop without a named pin, ends the stage.
-set eco_route_attempts 4
-set eco_log $build/logs/eco.log
-set unrouted_again {}
-for {set attempt 1} {1} {incr attempt} {
-  if {![catch {detailed_route \
-      -droute_end_iter $detail_route_iterations \
-      -output_drc $build/reports/eco.drc.rpt \
-      -verbose 1} message]} {
-    break
-  }
-  if {![string match *DRT-1231* $message] || $attempt >= $eco_route_attempts} {
-    error "eco: detailed route stopped at attempt $attempt: $message"
-  }
-  flush stdout
-  set file [open $eco_log]
-  set text [read $file]
-  close $file
-  set pins {}
-  foreach {match pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
-    if {$pin ni $unrouted_again} {
-      lappend pins $pin
-    }
-  }
-  if {$pins eq {}} {
-    error "eco: DRT-1231 without a new pin named in $eco_log"
-  }
-  foreach pin $pins {
-    lappend unrouted_again $pin
-    # The log prints the name as the database holds it; without its escapes as a fallback
-    set name $pin
-    set iterm [$block findITerm $name]
-    if {$iterm eq "NULL"} {
-      set name [string map {\\ {}} $pin]
-      set iterm [$block findITerm $name]
-    }
-    if {$iterm eq "NULL"} {
-      error "eco: no pin $pin in the database"
-    }
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    puts "eco: attempt $attempt stopped on $name without access point; its net [$net getName] is unrouted"
-  }
-}
+# A stop on a pin without access point (DRT-1231) unroutes its net and routes again
+eco_detailed_route $build/logs/eco.log 4 \
+  -droute_end_iter $detail_route_iterations \
+  -output_drc $build/reports/eco.drc.rpt \
+  -verbose 1
 check_antennas -report_file $build/reports/eco.antenna.txt
 if {![design_is_routed]} {
   error "eco: unrouted nets remain"

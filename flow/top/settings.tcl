@@ -46,8 +46,9 @@ set fixed_pin_margin 0.4
 set pin_buffer BUFx4f_ASAP7_75t_R
 
 # Power grid
-# M8 and M9 carry power only and are dense, with 1.6 um straps every 4 um. M7 straps reach the
-# clusters' M6 pins, and the SRAMs get M5 and M6 straps of their own over their M4 pins.
+# M8 and M9 carry power only and are dense: 2.0 um straps, the widest that the deck allows
+# (M8.W.5, M9.W.5), every 3 um, at 1.0 um spacing (M8.S.8, M9.S.8). M7 straps reach the clusters'
+# M6 pins, and the SRAMs get M5 and M6 straps of their own over their M4 pins.
 set rail_width 0.018
 set m5_strap_width 0.12
 set m5_strap_spacing 0.072
@@ -61,9 +62,9 @@ set m7_strap_width 0.544
 set m7_strap_spacing 0.48
 set m7_strap_pitch 10.8
 set m7_strap_offset 2.0
-set top_strap_width 1.6
-set top_strap_spacing 2.4
-set top_strap_pitch 8.0
+set top_strap_width 2.0
+set top_strap_spacing 1.0
+set top_strap_pitch 6.0
 set top_strap_offset 1.2
 set ram_m5_width 0.216
 set ram_m5_pitch 2.7

@@ -139,7 +139,7 @@ $(eval $(call top_backend_stage,global_route,repair,flow/top/routing.tcl))
 $(eval $(call top_backend_stage,fill,global_route))
 $(eval $(call top_backend_stage,route,fill,flow/top/routing.tcl))
 $(eval $(call top_backend_stage,extract,route))
-$(eval $(call top_backend_stage,eco,extract,flow/top/routing.tcl))
+$(eval $(call top_backend_stage,eco,extract,flow/top/routing.tcl flow/common/eco_route.tcl))
 
 # The final database comes from the routed one. TOP_FINAL_FROM=eco takes it from the ECO stage,
 # whose detailed route stopped with DRT-1231 on a pin of an untouched register in iteration 2.
