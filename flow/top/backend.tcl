@@ -40,11 +40,20 @@ set balance_max_buffers 12
 
 # Timing repair after the tree
 # Repeaters every 80 um keep the wires across the spine and out to the clusters fast.
-# The hold margin covers the flow's estimate against sign-off's extraction.
+# The hold margin covers the flow's estimate against sign-off's extraction: at 8 ps the global
+# route's repair ended at +2.9 ps FF and the routed top at -0.7 ps FF (scan paths into the fixup's
+# chain, runs/top_make_signoff.rst), so it is 15.
 set max_wire_length 80
-set hold_margin 8
+set hold_margin 15
 set setup_margin 0
 set repair_tns_percent 100
+# Setup at the global route is repaired with a margin: the detailed route of that run lost 26.4 ps
+# against the global route's estimate (-0.3 ps to -26.7 ps SS, 66 endpoints on the spine-to-cluster
+# buses), so the repair on the global route's parasitics aims 25 ps above zero.
+set grt_setup_margin 25
+# Slew is repaired with a margin: the routed top had 0.331 ns at 16 clock-gate enable pins against
+# the 0.32 ns limit that the repair met on its estimate (3.4% over), so the repair aims 10% below.
+set slew_margin_percent 10
 
 # Routing
 set grt_upper_adjustment 0.10

@@ -17,13 +17,13 @@ estimate_parasitics -global_routing
 report_corners routed
 
 # Repair with the routed parasitics, then legalize and reroute what moved
-repair_design
+repair_design -slew_margin $slew_margin_percent
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/congestion.repair.rpt
 
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_percent
+repair_timing -setup -setup_margin $grt_setup_margin -repair_tns $repair_tns_percent
 
 # Repair hold on the global route's parasitics, written out and read back, with the nets that
 # the repair changes estimated from placement. On the global route's own incremental estimate,

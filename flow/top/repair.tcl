@@ -10,7 +10,7 @@ estimate_parasitics -placement
 report_corners tree
 
 # Repair slew and load with repeaters on the long wires, then setup at the slow corner and hold at both
-repair_design -max_wire_length $max_wire_length
+repair_design -max_wire_length $max_wire_length -slew_margin $slew_margin_percent
 repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_percent
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 
