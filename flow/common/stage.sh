@@ -36,6 +36,14 @@ if [ -f "$stamp" ] && [ "$(cat "$stamp")" = "$hash" ]; then
   exit 0
 fi
 
+# Under make -n a recursive make only prints its recipe, so the stage is not run and its stamp
+# is left as it was (the first word of MAKEFLAGS holds make's one-letter flags)
+flags=${MAKEFLAGS%% *}
+if [ -n "$flags" ] && [ "${flags#-}" = "$flags" ] && [ "${flags#*=}" = "$flags" ] && [ "${flags//[^n]/}" ]; then
+  echo "stage $name: out of date, not run under make -n"
+  exit 0
+fi
+
 # Run the stage
 echo "stage $name: running, log $log"
 mkdir -p "$(dirname "$stamp")" "$(dirname "$log")"
