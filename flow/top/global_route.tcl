@@ -42,7 +42,9 @@ foreach corner {slow fast} {
   read_spef -corner $corner $spef
 }
 report_corners routed_repaired
-repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+# Hold repair keeps the setup margin too: with a setup margin of 0 here, its 1,131 buffers took
+# the slow corner from +27.9 ps to +3.0 ps.
+repair_timing -hold -hold_margin $hold_margin -setup_margin $grt_setup_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/congestion.timing.rpt
 
