@@ -243,7 +243,8 @@ drew each cluster's current through the strap's middle. The cluster's LEF view n
 strap as 15 overlapping pieces over the same metal (``flow/cluster/views.tcl``), and the current
 is drawn along the strap, as its cells draw it. A solve of that run's supply network with both
 changes put the drop at 0.99%, and at 1.33% VDD and 1.37% VSS with each cluster's current spread
-evenly over its straps; neither has yet been built through routing.
+evenly over its straps. The top routed with both changes drops 0.91% on VDD and 0.86% on VSS at
+278.6 mW (signoff's ir, runs/top_grid_signoff.rst).
 
 The hand-off asks for 3% of static drop at 1.25 times the virus power. Static drop scales with
 current, so at the virus power itself the whole path may drop 3% / 1.25 = 2.4%. Because the drops

@@ -290,3 +290,21 @@ detailed routing.
      - 0
      - top drc passes on 170 windows; lvs passes; ir 6.37%
      - 82,130 top cells, 11,987.8 um2; skew 31.7 ps clk_join, 25.9 ps clk_fabric; 278.3 mW
+   * - ``top_grid_signoff`` (new grid and repair margins, ``2590c96``)
+     - top
+     - floorplan to global route, detailed route, final database from the routed one, GDS
+     - +25.1 ps at global route; -10.7 ps (flow's report on the final extraction)
+     - 0.0 ps at global route; -32.7 ps final
+     - +10.2 ps FF at global route; +6.1 ps FF final
+     - 0
+     - router 0 after 8 iterations (38,761 after iteration 0); 1 h 59 min on 12 threads, 40.4 GB
+     - 85,477 top cells, 12,236.1 um2; 1,167,380 um of wire, 1,058,636 vias
+   * - ``top_grid_signoff`` (``make signoff`` steps at ``62e26ea``, clean clone)
+     - both
+     - cluster SIGNOFF PASS; top sign-off and every own check
+     - -17.6 ps SS on outputs (4 endpoints), -9.3 ps on registers (2); flat -38.9 ps
+     - -0.051 ns; flat -1.6 ns
+     - +3.6 ps FF; flat +1.3 ps
+     - 0
+     - top drc passes on 170 windows; lvs passes; ir 0.91% VDD, 0.86% VSS; slew 0.338 ns at 8 pins
+     - 85,477 top cells; skew 35.3 ps clk_join, 23.4 ps clk_fabric; 278.6 mW

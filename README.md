@@ -15,21 +15,20 @@ all signal pins on the spine-facing top edge), drawn from its GDS by `scripts/la
 
 **Status: not signed off.** The RTL, the testbench and the reference model are complete and pass.
 The join cluster is routed and streamed to GDS, and `signoff run signoff/join_cluster.toml` gives
-**SIGNOFF PASS** on it (26 checks passed in `make signoff` at commit `83c3623`, on the layout built
-by the flow of `fe901ea`). The top is detail-routed with no router violation, streamed to GDS, and
-signed off by one `make signoff` of both levels with every own check, on a clean clone of commit
-`83c3623` whose stages were all up to date (runs/top_make_signoff.rst): clocks, rtl and drc now
-pass at the top, the top's whole run ends SIGNOFF OPEN once their pending rows are removed, and size, slack, electrical and ir are open, each in `signoff/pending` with its
-figure and cause, as are flat timing, placed cells and the cluster's utilization. The drc row of
-nested lane memories stays a `tool:` row: this run's windows did not cover them. The top's
-final database is built from the routed one; the ECO stage was not run on this route.
-
-The flow on main has changed since that run, for the IR miss (the cluster's supply pins in
-pieces in its abstract, wider M8 and M9 straps, new bump sources in `signoff/merge_join.toml`)
-and for the ECO stages of both levels (on a DRT-1231 stop the named pin's net is unrouted and the
-route started again, and a route that leaves router violations fails the stage). Neither has been built through routing
-at the top; `make signoff` at this commit reruns both levels from the stages they touch. Every
-figure in the table below is from the run at `83c3623` unless the row says otherwise.
+**SIGNOFF PASS** on it (26 checks passed, run again from a clean clone of `7ba9c6c` on the layout
+built by the flow of that commit). The top was rebuilt from its floorplan with the new supply grid
+(the cluster's M6 supply straps in pieces in its abstract, M8 and M9 straps of 2.0 um every 3 um,
+sources at the bumps) and the repair margins of commits `53cd12a` and `2590c96`, detail-routed
+with no router violation, streamed to GDS and signed off by the steps of `make signoff` on a clean
+clone of `62e26ea` (runs/top_grid_signoff.rst). **IR now passes at the top** (0.91%, was 6.37%)
+and so does hold (+3.6 ps FF); clocks, drc, lvs and rtl pass. With the electrical row put back,
+the top's whole run in the working tree at `835d465` ends **SIGNOFF OPEN** (26 passed). Open, each in
+`signoff/pending` with its figure and cause: size (60,221 cells), slack (-17.6 ps at SS on 4 fabric
+outputs, -9.3 ps on 2 register paths), electrical (slew 0.338 ns at 8 pins), flat timing (-38.9
+ps), placed cells (169,713) and the cluster's utilization (52.75%). The drc row of nested lane
+memories stays a `tool:` row. The top's final database is built from the routed one; the ECO
+stage was not run on this route. Every figure in the table below is from these runs unless the
+row says otherwise.
 
 **RTL freeze** is declared at commit `9430690`, with the die then at 336.582 x 224.4 um (248.4 um
 high since the taller corridors, a floorplan change) and the cluster outline at 162.0 x 51.84 um
@@ -41,12 +40,11 @@ reason from a report, a review finding or a failing test.
 Figures name the run that made them: **bench** is `signoff run signoff/merge_join.toml --only
 lock,design,bench,coverage,mutants` (top) and the mutants of the cluster's own run, on the bench
 of commit `2072839`; **cluster sign-off** is the whole `signoff run signoff/join_cluster.toml`
-(SIGNOFF PASS) on the routed cluster built by the flow of commit `fe901ea` (cluster RTL unchanged
-since `7e10252`), run again by `make signoff` at `83c3623`; **top sign-off** is the whole `signoff
-run signoff/merge_join.toml -j 8 --record` of `make signoff` at commit `83c3623`
-(runs/top_make_signoff.rst) on the top's final database and GDS built from its routed one by the
-flow of that commit; **targets**, **scan shift** and **flat timing** are `make targets-check`,
-`make scan-shift` and `make flat-timing` of the same `make signoff`, on the same final
+(SIGNOFF PASS) of `make cluster-signoff` on a clean clone of `7ba9c6c`; **top sign-off** is the
+whole `signoff run signoff/merge_join.toml -j 8 --record` of the `make signoff` steps on a clean
+clone of `62e26ea` (runs/top_grid_signoff.rst), on the top's final database and GDS built from
+its routed one by the flow of `2590c96`; **targets**, **scan shift** and **flat timing** are `make
+targets-check`, `make scan-shift` and `make flat-timing` of the same steps, on the same final
 database and netlist; the other figures come from the records in `runs/`.
 
 | Target | Required | Measured | Run | Status |
@@ -55,27 +53,27 @@ database and netlist; the other figures come from the records in `runs/`.
 | Function, coverage | bench passes; 90% lines and branches | 11 of 11 runs pass; 100% lines, 100% branches | bench | met |
 | Mutants | 85% of 30, 70% of 20 in control | top 93% (28 of 30), 100% (20 of 20); cluster 100% (30 of 30), 95% (19 of 20) | bench | met; 3 survivors argued in doc/verification.rst |
 | Join clock, cluster | 0.943 ns at SS, hold at FF | setup +28.7 ps SS, hold +7.7 ps FF, both modes | cluster sign-off | met |
-| Join clock, top | 0.943 ns at SS, hold at FF | routed extraction, without the ECO stage: setup -26.7 ps SS (66 endpoints, into the clusters' distribution inputs), outputs pass; hold -0.7 ps FF in both modes (2 endpoints, one scan path) | top sign-off | open |
-| Clock skew at the ports, top | 47.2 ps clk_join, 50 ps clk_fabric | 31.7 ps and 25.9 ps at SS, no register over at any corner | top sign-off | met |
-| Flat timing across both levels | no negative slack | setup -60.1 ps SS (m_tready into a collector clock gate's enable; -55.0 ps into the clusters' distribution inputs, -21.0 ps into their scan inputs); hold -0.7 ps FF | flat timing | open |
+| Join clock, top | 0.943 ns at SS, hold at FF | routed extraction, without the ECO stage: setup -9.3 ps SS on registers (2 endpoints, u_window.probe_a_rec[25] into u_search.probe_item[55]) and -17.6 ps on outputs (4, fabric outputs); hold +3.6 ps FF, both modes | top sign-off | open |
+| Clock skew at the ports, top | 47.2 ps clk_join, 50 ps clk_fabric | 35.3 ps and 23.4 ps at SS, no register over at any corner | top sign-off | met |
+| Flat timing across both levels | no negative slack | setup -38.9 ps SS (m_tready into a collector clock gate's enable, launched at the mean clock arrival that includes the clusters' registers; -28.9 ps into the clusters' distribution inputs, -6.9 ps into their scan-enable inputs); hold +1.3 ps FF | flat timing | open |
 | Uncertainty, OCV, port budgets | 30/8 ps, 5%, 380/470/450/500 ps | in both levels' SDC; sdc, constrained, exceptions pass at both levels | cluster sign-off, top sign-off | met |
 | Cluster utilization | 54% | 52.75% routed | targets | open (1.25 points low) |
 | Channel between clusters | <= 12 um | 12.000 um, both rows | targets | met |
-| SLVT share | <= 32% of cells | cluster 0.47%, top 4.15%, whole 2.29% | targets | met |
+| SLVT share | <= 32% of cells | cluster 0.47%, top 4.12%, whole 2.31% | targets | met |
 | Scan chains | <= 400 flops, every chain flushes | cluster 12 of 341-342; top 84 of 341-379 (48 through the clusters); every chain returned its pattern on both final netlists | targets, scan shift | met |
-| Static IR drop | cluster 0.6%, top 1.8% at virus power | cluster 0.38%; top 6.37% VDD, 5.73% VSS at 278.3 mW, most of it along the clusters' single-shape M6 supply pins; the flow on main splits those pins in the abstract and widens M8 and M9 (solved estimate 0.99%, not yet built) | cluster sign-off, top sign-off | met at the cluster; top open |
-| Placed cells | about 117,000 | 82,130 + 4 x 21,059 = 166,366 | targets | open |
+| Static IR drop | cluster 0.6%, top 1.8% at virus power | cluster 0.38%; top 0.91% VDD, 0.86% VSS at 278.6 mW (6.37% and 5.73% before the new grid) | cluster sign-off, top sign-off | met |
+| Placed cells | about 117,000 | 85,477 + 4 x 21,059 = 169,713 | targets | open |
 | Top size | 51,000 logic cells in synthesis | 60,221 (register arrays in flops) | top sign-off | open |
 | SRAM macros | 25 | 8 + 1 at the top, 4 x 4 in the clusters | targets | met |
-| DRC, LVS | clean | cluster 0 markers, LVS clean; top: router 0 violations, LVS passes (7 of 7), drc passes on 170 of 850 windows; an earlier run's windows held 52 M4.W.3 markers on a lane memory nested in a cluster, which the top-level drc leaves empty (tool row; `make nested-drc-check` stands in) | cluster sign-off, top sign-off | met at the cluster; top open (tool row) |
+| DRC, LVS | clean | cluster 0 markers, LVS clean; top: router 0 violations, LVS passes (7 of 7), drc passes on 170 of 850 windows; an earlier run's windows held 52 M4.W.3 markers on a lane memory nested in a cluster, which the top-level drc leaves empty (tool row; `make nested-drc-check` stands in and passes) | cluster sign-off, top sign-off | met at the cluster; top open (tool row) |
 | Netlist against the RTL, top | equal by proof or over random cycles | rtl passes: registers, outputs and macros proved, 2 of 44,461 compare points over 20,000 random cycles; equiv passes | top sign-off | met |
-| Slew, top | 320 ps data, 60 ps clock | 331 ps at SS at 16 enable pins of one collector clock gate's copies; clock 33.7 ps TT | top sign-off | open |
+| Slew, top | 320 ps data, 60 ps clock | 338 ps at SS at 8 pins of the window's select and hold nets; clock 30.7 ps TT | top sign-off | open |
 
 ![Routed top, M2 to M7](runs/top_final.png)
 
 *The routed top (336.582 x 248.4 um) drawn from its GDS by `scripts/layout_picture.py`: the four
 clusters north and south, the spine between them with M6 (violet) and M7 (grey) over it; final
-database of the flow of commit `83c3623`, built from the routed one.*
+database of the flow of commit `2590c96`, built from the routed one.*
 
 ## Building and testing
 
@@ -111,8 +109,10 @@ shift simulation of both final netlists (`make scan-shift`), flat timing across 
 `sta` (`make flat-timing`) and the targets that the command does not measure (`make
 targets-check`), and lists the steps that failed. `make signoff-self-tests` shows each own check
 failing on its bad inputs. At `83c3623`, `make signoff` ran every step on a clean clone and ended
-with the top's sign-off, flat timing and the targets check failing on the misses now listed in
-`signoff/pending` (runs/top_make_signoff.rst). The top's final database comes from the routed
+with the top's sign-off, flat timing and the targets check failing (runs/top_make_signoff.rst).
+At `62e26ea` its steps were run on a clean clone as separate targets, the cluster's first and the
+top's sign-off beside the own checks (runs/top_grid_signoff.rst); the top's sign-off, flat timing
+and the targets check failed on the misses now listed in `signoff/pending`. The top's final database comes from the routed
 database by default; `make top-final TOP_FINAL_FROM=eco` builds it from the ECO stage, which on
 a DRT-1231 stop unroutes the named pin's net and routes again, up to four attempts (run at the
 top only before that retry existed, when its route stopped). `make top-pin-check` checks the placed top's pins against
