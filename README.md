@@ -21,7 +21,8 @@ built by the flow of that commit). The top was rebuilt from its floorplan with t
 sources at the bumps) and the repair margins of commits `53cd12a` and `2590c96`, detail-routed
 with no router violation, streamed to GDS and signed off by the steps of `make signoff` on a clean
 clone of `62e26ea` (runs/top_grid_signoff.rst). **IR now passes at the top** (0.91%, was 6.37%)
-and so does hold (+3.6 ps FF); clocks, drc, lvs and rtl pass. With the electrical row put back,
+and so does hold (+3.6 ps FF); clocks, drc, lvs and rtl pass. That run ended SIGNOFF FAIL on
+electrical, whose pending row had been taken out ahead of it; with the row back with its figure,
 the top's whole run in the working tree at `835d465` ends **SIGNOFF OPEN** (26 passed). Open, each in
 `signoff/pending` with its figure and cause: size (60,221 cells), slack (-17.6 ps at SS on 4 fabric
 outputs, -9.3 ps on 2 register paths), electrical (slew 0.338 ns at 8 pins), flat timing (-38.9
