@@ -525,11 +525,14 @@ signoff-self-tests``, which passes only when every bad input fails.
      - a chain cut at one flop's scan input, and one flop bypassed
    * - ``make flat-timing``
      - Links the top and the cluster's final netlists in ``sta``, reads each copy's parasitics with
-       ``read_spef -path``, and times both modes at SS, TT and FF. It reports slack across the
-       cluster boundary and the clock arrival at both levels' registers, and fails on negative
-       slack, unannotated nets or unconstrained endpoints.
+       ``read_spef -path``, and times both modes at SS, TT and FF. The port budgets count from
+       the register nearest the mean clock arrival of the top's own registers, as in the top's
+       sign-off, which reads the clusters as macros (``top_mean_arrival`` takes the place of
+       ``at_mean_arrival`` in a run-time copy of the constraints). It reports slack across the
+       cluster boundary, the budgets' reference register and the clock arrival at both levels'
+       registers, and fails on negative slack, unannotated nets or unconstrained endpoints.
      - a 400 ps period, parasitics read into an instance that does not exist, one copy's
-       parasitics left out
+       parasitics left out, constraints whose budgets have no ``at_mean_arrival``
    * - ``make targets-check``
      - Measures cluster utilization, the channels between the clusters, the SLVT share, the chain
        lengths, the placed cell count against 117,000 and the macro count on both levels'
@@ -546,4 +549,10 @@ parasitics, and fail for the missing files until the top is routed; they were se
 their own reason on a netlist and estimated parasitics written from the top after its tree.
 Flat timing applies the lane memories' 10% derate itself, because the top's constraints hold
 only the memories that the top contains.
+Flat timing counts the port budgets from the top's own registers because those are the budgets
+that the top is signed off with. Counted over every register of the flat design, which includes
+the clusters' registers clocked about 80 ps later by design, the reference moved later by the
+difference of the means (527.3 ps against 481.2 ps for ``clk_join`` at SS on the routed top of
+``2590c96``), and every input was launched that much later than in the top's sign-off; both
+means are in the summary.
 

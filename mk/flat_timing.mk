@@ -17,7 +17,7 @@ FLAT_HIERARCHY = --design $(FLAT_DESIGN) --netlist $(FLAT_NETLIST) --spef "$(FLA
 FLAT_SELF_TEST = $(FLAT_BUILD)/self_test
 
 .PHONY: flat-timing flat-timing-self-test flat-timing-self-test-period flat-timing-self-test-path \
-	flat-timing-self-test-missing
+	flat-timing-self-test-missing flat-timing-self-test-reference
 
 # Time the top with every block instance in one session for each mode and corner
 flat-timing:
@@ -25,7 +25,8 @@ flat-timing:
 	  --corners $(FLAT_CORNERS) --out $(FLAT_BUILD)
 
 # Run each bad input, which must fail
-flat-timing-self-test: flat-timing-self-test-period flat-timing-self-test-path flat-timing-self-test-missing
+flat-timing-self-test: flat-timing-self-test-period flat-timing-self-test-path flat-timing-self-test-missing \
+	flat-timing-self-test-reference
 	@echo "flat-timing-self-test: every bad input failed"
 
 # Time the block alone at 400 ps, which must fail setup
@@ -48,3 +49,12 @@ flat-timing-self-test-missing:
 	$(FLAT_TIMING) $(FLAT_HIERARCHY) --instances $(filter-out $(lastword $(FLAT_INSTANCES)),$(FLAT_INSTANCES)) \
 	  --mode $(firstword $(FLAT_MODES)) --corners slow --out $(FLAT_SELF_TEST)/missing \
 	  --expect-failure '$(lastword $(FLAT_INSTANCES)) has [1-9][0-9]* unannotated'
+
+# Time the block alone on constraints whose port budgets have no reference register, which must fail
+flat-timing-self-test-reference:
+	mkdir -p $(FLAT_SELF_TEST)
+	sed 's/\[at_mean_arrival clk_join\]/[list -clock clk_join]/' $(CLUSTER_SDC) > $(FLAT_SELF_TEST)/no_reference.sdc
+	! grep -q at_mean_arrival $(FLAT_SELF_TEST)/no_reference.sdc
+	$(FLAT_TIMING) --design $(FLAT_BLOCK) --netlist $(FLAT_BLOCK_NETLIST) --spef "$(FLAT_BLOCK_SPEF)" \
+	  --mode func=$(FLAT_SELF_TEST)/no_reference.sdc --corners slow --out $(FLAT_SELF_TEST)/reference \
+	  --expect-failure 'calls no at_mean_arrival'

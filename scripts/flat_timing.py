@@ -31,6 +31,7 @@ RESULT_LINES = {
     "instance": rf"instance ({NAME}) ({NAME}) (\d+)",
     "spef": rf"spef ({NAME}) ({NAME})",
     "sdc": rf"sdc ({NAME})",
+    "reference": rf"reference ({NAME}) ({NAME}) (\d+) ({NUMBER}) (\d+) ({NUMBER})",
     "annotation": rf"annotation ({NAME}) unannotated (\d+) partial (\d+) floating (\d+)",
     "slack": rf"slack (setup|hold) ({NUMBER}) ({NUMBER})",
     "path": rf"path (setup|hold) ({NUMBER}) ({NAME}) ({NAME})",
@@ -157,7 +158,7 @@ def check_session(args, mode, corner, out, code):
                 failures.append(f"{label}: results.txt: unparsed line '{line}'")
                 continue
             results[key].append(match.groups())
-    for key in ("design", "sdc", "slack", "annotation", "latency", "unclocked", "unconstrained", "bounded", "end"):
+    for key in ("design", "sdc", "reference", "slack", "annotation", "latency", "unclocked", "unconstrained", "bounded", "end"):
         if not results[key]:
             failures.append(f"{label}: results.txt has no {key} line")
     if results["design"] and results["design"][0] != (args.design, mode, corner):
@@ -254,6 +255,15 @@ def summarize(args, sessions):
                         write(f"{mode:<7} {corner:<8} {'into' if direction == 'input' else 'out of':<7} "
                               f"{check:<6} {slack:>8} skew {skew:>7}  {start} to {end}")
         write()
+
+    write("Port budget reference: the register nearest the mean clock arrival of the top's own registers (ps)")
+    write(f"{'mode':<7} {'corner':<8} {'clock':<11} {'top regs':>8} {'top mean':>9} {'all regs':>8} "
+          f"{'all mean':>9}  reference")
+    for (mode, corner), results in sessions.items():
+        for clock, pin, top_count, top_mean, all_count, all_mean in results["reference"]:
+            write(f"{mode:<7} {corner:<8} {clock:<11} {top_count:>8} {top_mean:>9} {all_count:>8} "
+                  f"{all_mean:>9}  {pin}")
+    write()
 
     write("Clock arrival at the registers of each level (ps)")
     write(f"{'mode':<7} {'corner':<8} {'clock':<11} {'level':<12} {'registers':>9} {'earliest':>9} "

@@ -135,9 +135,73 @@ foreach path $env(FLAT_INSTANCES) {
 }
 progress "read the parasitics of the top and of [llength $read_paths] instances"
 
-# Read the mode's constraints on the built tree
+# Read the mode's constraints on the built tree, with the port budgets counted from the top's
+# own registers
+# The constraints count each port budget from the register nearest the mean clock arrival
+# (at_mean_arrival). The top's sign-off reads each block as a macro by its Liberty view, so there
+# the mean counts the top's registers alone. In this session the blocks are netlists, and the same
+# call would count their registers too; the clusters' are clocked about 80 ps after the top's by
+# design, which moved the reference 80 ps later at SS, and every input's launch with it. So the
+# constraints are read from a run-time copy in which each at_mean_arrival is top_mean_arrival:
+# the rising-edge register nearest the mean clock arrival of the registers outside the block
+# instances, at this session's one corner, as the sign-off picks it at its one corner a session.
+# The mean of every register is reported beside it.
+proc register_latency {pin clock edge} {
+  set early [get_property $pin arrival_min_$edge]
+  set late [get_property $pin arrival_max_$edge]
+  if {![string is double -strict $early] || ![string is double -strict $late] || abs($early) > 1e9} {
+    error "[get_full_name $pin] has no $edge arrival of [get_full_name $clock]"
+  }
+  return [expr {($early + $late) / 2 - [sta::time_sta_ui [$clock time $edge]]}]
+}
+
+proc top_mean_arrival {clock_name} {
+  set clock [get_clocks $clock_name]
+  if {![llength $clock]} {
+    error "top_mean_arrival: no clock $clock_name"
+  }
+  set_propagated_clock [all_clocks]
+  set falling [all_registers -fall_clock $clock -clock_pins]
+  set top {}
+  set all {}
+  set candidates {}
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    if {[lsearch -exact [lmap c [get_property $pin clocks] {get_full_name $c}] $clock_name] < 0} continue
+    set edge [expr {$pin in $falling ? "fall" : "rise"}]
+    set latency [register_latency $pin $clock $edge]
+    lappend all $latency
+    if {[lindex [split [get_full_name $pin] /] 0] in $::instances} continue
+    lappend top $latency
+    if {$edge eq "rise"} {
+      lappend candidates [list $latency [get_full_name $pin] $pin]
+    }
+  }
+  if {![llength $candidates]} {
+    error "top_mean_arrival: no rising-edge register of $clock_name outside the blocks"
+  }
+  set mean [expr {[tcl::mathop::+ {*}$top] / [llength $top]}]
+  set mean_all [expr {[tcl::mathop::+ {*}$all] / [llength $all]}]
+  set ranked [lmap candidate $candidates {
+    list [expr {abs([lindex $candidate 0] - $mean)}] {*}[lrange $candidate 1 2]
+  }]
+  lassign [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0] off name pin
+  result reference $clock_name $name [llength $top] [format %.1f $mean] [llength $all] [format %.1f $mean_all]
+  return [list -clock $clock_name -reference_pin $pin]
+}
+
+set file [open $env(FLAT_SDC)]
+set text [read $file]
+close $file
+set calls [regsub -all {\[at_mean_arrival } $text {[top_mean_arrival } text]
+if {!$calls} {
+  error "$env(FLAT_SDC) calls no at_mean_arrival, so its port budgets have no reference here"
+}
+set sdc_copy $out/constraints.sdc
+set file [open $sdc_copy w]
+puts -nonewline $file $text
+close $file
 set clock_tree_built 1
-read_sdc $env(FLAT_SDC)
+read_sdc $sdc_copy
 set_propagated_clock [all_clocks]
 result sdc $env(FLAT_SDC)
 
