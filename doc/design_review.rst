@@ -185,5 +185,19 @@ made the block unbuildable.
        the outer banks cross the inner banks on M6 alone; the top's global route overflowed.
      - serious
      - Pins stand four tracks apart and M4 to M7 keep no capacity margin, which took the
-       overflow from 26,435 to 3,323. The rest, on M6 along the south edge, is open.
-     - runs/top_route.rst, ``signoff/pending`` (routing)
+       overflow from 26,435 to 3,323. The rest, on M6 along the south edge, went with the taller
+       corridors: the top's global route of the flow of ``2590c96`` has no overflow.
+     - runs/top_route.rst, runs/top_grid_signoff.rst
+   * - D10
+     - The cluster's Liberty views, written by ``write_timing_model``, hold its inner clock and
+       data delays without the 5% derates and at no input slew. On ``u_cluster_2/dist_data[46]``
+       the slow view's setup is -131.7 ps, where the cluster's own timing of that path gives
+       -110.4 ps and flat timing of both routed levels gives -99.5 ps, so the top, signed off on
+       the views, read +3.2 ps on a path that flat timing reads at -28.9 ps. The hold arcs are
+       optimistic in the same way (173.1 ps in the view against 194.7 ps in the cluster's own
+       timing at SS).
+     - serious
+     - The top's ECO stage times every path that a cluster captures with 32 ps more setup
+       uncertainty, set on the clusters' clock pins, and sizes those paths. Flat timing reads
+       the real paths. Stages before the ECO still time the top on the views as written.
+     - flow/top/eco.tcl, ``make flat-timing``

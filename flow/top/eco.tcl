@@ -1,4 +1,4 @@
-# Merge-join top hold ECO on the routed database
+# Merge-join top ECO on the routed database: slew, setup and hold
 
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] backend.tcl]
@@ -8,12 +8,58 @@ source [file join [file dirname [info script]] routing.tcl]
 source [file join [file dirname [info script]] .. common eco_route.tcl]
 
 # Time the routed top on its own extraction
+# The ECO repairs against the routed extraction, where only the nets that it changes move, so its
+# margins are its own. In the routed top of flow 2590c96, sign-off read setup 6.9 ps worse than
+# the flow on the outputs (-17.6 ps against -10.7 ps SS: it times one corner a session, and the
+# port budgets' reference register moves with it) and hold 2.5 ps worse (+3.6 ps against +6.1 ps
+# FF), and 8 pins were up to 5.7% over the 0.32 ns slew limit. So the ECO sizes setup to 15 ps
+# (42 endpoints below it), repairs hold to 8 ps (19 endpoints below 10 ps; 319 are below the
+# stages' 15 ps, where the whole hold margin would add hundreds of buffers to a top that passes
+# hold) and slew 5% below the limit.
+set eco_setup_margin 15
+set eco_hold_margin 8
+set eco_slew_margin_percent 5
+
+# The repairs keep the extraction of every net that they do not make. repair_design stops on the
+# mixed state (EST-0104) when placement estimates are made before the extraction is read, so a
+# net that they make is timed by the library's wire load (EST-0027) until final.tcl extracts.
 open_clocked_stage route
 set_top_routing_layers
 foreach corner {slow fast} {
   read_spef -corner $corner $build/route.spef
 }
 report_corners eco_before
+
+# The clusters' Liberty views, written by write_timing_model, hold their inner clock and data
+# delays without the 5% derates, and at no input slew: on u_cluster_2/dist_data[46] the view's
+# setup is -131.7 ps at SS, where the cluster's own timing of the same path gives -110.4 ps and
+# flat timing of the routed top with the routed clusters gives -99.5 ps (flat timing of
+# 2590c96, -28.9 ps there, against +3.2 ps on the view). So the ECO times each path that a
+# cluster captures with 32 ps more setup uncertainty, set on the clusters' clock pins. A pin's
+# uncertainty takes the place of its clock's, so the clock's own is found from the change that
+# a first setting makes, and the result is checked on that path. Hold at those pins passes in
+# flat timing (+1.3 ps FF) and keeps the constraints' uncertainty.
+set cluster_view_setup_optimism 32.0
+set cluster_clock_pins [get_pins u_cluster_*/$cluster_clock_pin]
+if {[llength $cluster_clock_pins] != 4} {
+  error "eco: [llength $cluster_clock_pins] cluster clock pins found, not 4"
+}
+set probe [get_pins {u_cluster_2/dist_data[46]}]
+set probe_before [get_property $probe slack_max]
+set_clock_uncertainty -setup $cluster_view_setup_optimism $cluster_clock_pins
+set change [expr {[get_property $probe slack_max] - $probe_before}]
+# Added to the clock's: the change is the whole optimism; in its place: the clock's own comes back
+if {abs($change + $cluster_view_setup_optimism) > 0.05} {
+  set clock_uncertainty [expr {$cluster_view_setup_optimism + $change}]
+  set_clock_uncertainty -setup [expr {$clock_uncertainty + $cluster_view_setup_optimism}] $cluster_clock_pins
+}
+set change [expr {[get_property $probe slack_max] - $probe_before}]
+if {abs($change + $cluster_view_setup_optimism) > 0.05} {
+  error "eco: the clusters' setup uncertainty moved u_cluster_2/dist_data\[46\] by $change ps, not -$cluster_view_setup_optimism"
+}
+puts [format "eco: setup at the clusters' inputs timed with %.1f ps more uncertainty (u_cluster_2/dist_data\[46\] %.1f ps to %.1f ps)" \
+  $cluster_view_setup_optimism $probe_before [get_property $probe slack_max]]
+report_corners eco_cluster_margin
 
 # Remember the cells that are there now, so that only new and resized cells move
 set block [ord::get_db_block]
@@ -22,14 +68,18 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
 }
 
-# Repair setup by sizing, threshold swaps and pin swaps, then hold with the margin that flat timing
-# needs. The buffering moves crash the resizer on the routed top (RSZ-0075 on a repeater's net,
-# then a segmentation fault), so setup repair here adds no cells.
+# Repair slew on the routed extraction, then setup by sizing, threshold swaps and pin swaps, then
+# hold, each with the ECO's own margins (above). The buffering moves of the setup repair
+# crash the resizer on the routed top (RSZ-0075 on a repeater's net, then a segmentation fault),
+# so setup repair here adds no cells.
 remove_fillers
 global_route -start_incremental
-repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_percent \
+repair_design -slew_margin $eco_slew_margin_percent
+report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 3
+repair_timing -setup -setup_margin $eco_setup_margin -repair_tns $repair_tns_percent \
   -skip_buffering -skip_gate_cloning -skip_buffer_removal
-repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin
+report_corners eco_repaired
 
 # Legalize the new buffers around the fixed cells
 set changed {}
@@ -51,13 +101,17 @@ foreach inst $locked {
 }
 puts "eco: [llength $changed] new or resized cells"
 
-# Unroute every net on a changed cell and on each cell within 0.3 um of it in its row, and route
-# them again. A new or wider cell can take the access point of a neighbour's pin, and the router
-# stops (DRT-1231) on a pin whose kept wire has lost its access point.
+# Unroute every net on a changed cell and on each cell within 0.3 um of it in its row and in the
+# rows above and below, and route them again. A new or wider cell can take the access point of a
+# neighbour's pin, and the router stops (DRT-1231) on a pin whose kept wire has lost its access
+# point. With the cell's own row alone, the ECO of the route of 2590c96 stopped on the scan
+# enable pin of an untouched collector register, and its second attempt, after that net was
+# unrouted, ended its 20 iterations with 4,363 violations (runs/top_eco.rst).
 set eco_neighbour_reach 0.3
 set dbu [$block getDbUnitsPerMicron]
 set bin [expr {int(2.0 * $dbu)}]
 set reach [expr {int($eco_neighbour_reach * $dbu)}]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set bins {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} continue
@@ -72,9 +126,9 @@ set unroute {}
 foreach inst $changed {
   set box [$inst getBBox]
   set x0 [expr {[$box xMin] - $reach}]
-  set y0 [$box yMin]
+  set y0 [expr {[$box yMin] - $row_height}]
   set x1 [expr {[$box xMax] + $reach}]
-  set y1 [$box yMax]
+  set y1 [expr {[$box yMax] + $row_height}]
   for {set bx [expr {$x0 / $bin}]} {$bx <= $x1 / $bin} {incr bx} {
     for {set by [expr {$y0 / $bin}]} {$by <= $y1 / $bin} {incr by} {
       if {![dict exists $bins $bx,$by]} continue

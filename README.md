@@ -25,11 +25,16 @@ and so does hold (+3.6 ps FF); clocks, drc, lvs and rtl pass. That run ended SIG
 electrical, whose pending row had been taken out ahead of it; with the row back with its figure,
 the top's whole run in the working tree at `835d465` ends **SIGNOFF OPEN** (26 passed). Open, each in
 `signoff/pending` with its figure and cause: size (60,221 cells), slack (-17.6 ps at SS on 4 fabric
-outputs, -9.3 ps on 2 register paths), electrical (slew 0.338 ns at 8 pins), flat timing (-38.9
-ps), placed cells (169,713) and the cluster's utilization (52.75%). The drc row of nested lane
-memories stays a `tool:` row. The top's final database is built from the routed one; the ECO
-stage was not run on this route. Every figure in the table below is from these runs unless the
-row says otherwise.
+outputs, -9.3 ps on 2 register paths), electrical (slew 0.338 ns at 8 pins), flat timing (-28.9
+ps since it counts the port budgets from the top's own registers, as the sign-off does; the
+cluster's Liberty views read a distribution path 32 ps too well, doc/design_review.rst D10),
+placed cells (169,713) and the cluster's utilization (52.75%). The drc row of nested lane
+memories stays a `tool:` row. The top's final database is built from the routed one: the ECO
+stage, which now repairs slew and sizes setup with the views' 32 ps added at the clusters, met
+its targets on its timing (+15.2 ps SS with the 32 ps, +8.2 ps FF, no slew violator), but its
+detailed route ended with 4,363 violations after a DRT-1231 stop and restart
+(runs/top_eco.rst). Every figure in the table below is from these runs unless the row says
+otherwise.
 
 **RTL freeze** is declared at commit `9430690`, with the die then at 336.582 x 224.4 um (248.4 um
 high since the taller corridors, a floorplan change) and the cluster outline at 162.0 x 51.84 um
@@ -56,7 +61,7 @@ database and netlist; the other figures come from the records in `runs/`.
 | Join clock, cluster | 0.943 ns at SS, hold at FF | setup +28.7 ps SS, hold +7.7 ps FF, both modes | cluster sign-off | met |
 | Join clock, top | 0.943 ns at SS, hold at FF | routed extraction, without the ECO stage: setup -9.3 ps SS on registers (2 endpoints, u_window.probe_a_rec[25] into u_search.probe_item[55]) and -17.6 ps on outputs (4, fabric outputs); hold +3.6 ps FF, both modes | top sign-off | open |
 | Clock skew at the ports, top | 47.2 ps clk_join, 50 ps clk_fabric | 35.3 ps and 23.4 ps at SS, no register over at any corner | top sign-off | met |
-| Flat timing across both levels | no negative slack | setup -38.9 ps SS (m_tready into a collector clock gate's enable, launched at the mean clock arrival that includes the clusters' registers; -28.9 ps into the clusters' distribution inputs, -6.9 ps into their scan-enable inputs); hold +1.3 ps FF | flat timing | open |
+| Flat timing across both levels | no negative slack | setup -28.9 ps SS (TNS 0.24 ns; a distribution path into `u_cluster_2`, which the cluster's views read 32 ps too well: doc/design_review.rst, D10); hold +1.3 ps FF; port budgets from the top's own registers, as in the top's sign-off | flat timing of `6811994` at SS and FF (runs/top_eco.rst) | open |
 | Uncertainty, OCV, port budgets | 30/8 ps, 5%, 380/470/450/500 ps | in both levels' SDC; sdc, constrained, exceptions pass at both levels | cluster sign-off, top sign-off | met |
 | Cluster utilization | 54% | 52.75% routed | targets | open (1.25 points low) |
 | Channel between clusters | <= 12 um | 12.000 um, both rows | targets | met |
