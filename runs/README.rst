@@ -308,3 +308,21 @@ detailed routing.
      - 0
      - top drc passes on 170 windows; lvs passes; ir 0.91% VDD, 0.86% VSS; slew 0.338 ns at 8 pins
      - 85,477 top cells; skew 35.3 ps clk_join, 23.4 ps clk_fabric; 278.6 mW
+   * - ``top_eco`` run 1 (ECO stage on the route of ``2590c96``, stage of ``8211c0f`` with the changed cells' own rows)
+     - top
+     - ECO repairs, then its detailed route; stopped on the router's violations, no ECO database
+     - -10.7 ps before; +15.2 ps after the repairs with the clusters' 32 ps added
+     - -32.7 ps before; 0 after
+     - +6.1 ps FF before; +8.2 ps after
+     -
+     - 4,363 after 20 iterations of the second router run (DRT-1231 stopped the first at 90% of iteration 0); 2 h 22 min, 45.2 GB
+     - 106 new or resized cells, 585 nets unrouted
+   * - ``top_eco`` flat timing (``6811994``, route of ``2590c96``, SS and FF)
+     - both
+     - flat timing with the port budgets from the top's registers
+     - flat -28.9 ps SS (distribution path into a cluster)
+     - flat -0.24 ns
+     - flat +1.3 ps FF
+     -
+     -
+     -
