@@ -308,7 +308,7 @@ detailed routing.
      - 0
      - top drc passes on 170 windows; lvs passes; ir 0.91% VDD, 0.86% VSS; slew 0.338 ns at 8 pins
      - 85,477 top cells; skew 35.3 ps clk_join, 23.4 ps clk_fabric; 278.6 mW
-   * - ``top_eco`` run 1 (ECO stage on the route of ``2590c96``, stage of ``8211c0f`` with the changed cells' own rows)
+   * - ``top_eco`` run 1 (ECO stage on the route of ``2590c96``; run 2 with the rows above and below unrouted too stopped on the same pin)
      - top
      - ECO repairs, then its detailed route; stopped on the router's violations, no ECO database
      - -10.7 ps before; +15.2 ps after the repairs with the clusters' 32 ps added

@@ -53,8 +53,7 @@ wires; ``repair_design`` then stopped on the mixed state (EST-0104). On the clus
 were tried: with the extraction alone, new nets take the library's wire load (EST-0027), and the
 repairs run. The stage now reads the extraction alone.
 
-Run 1 (``make top-gds TOP_FINAL_FROM=eco``, 12 threads; the stage as committed with this record,
-except that it unrouted the neighbours in the changed cell's own row only):
+Run 1 (``make top-gds TOP_FINAL_FROM=eco``, 12 threads; the stage as it stands after run 2):
 
 .. list-table::
    :header-rows: 1
@@ -90,8 +89,23 @@ after 2 h 22 min, with the router's peak at 45.2 GB of the machine's 47 GB. No E
 written, and the final database stays the one built from the routed database.
 
 The count that the second run was left with is the first run's count at its stop, and the last
-sixteen iterations found no work; the cause was not found. Run 2 unroutes the nets of the
-neighbours in the rows above and below as well, so that the first route does not stop.
+sixteen iterations found no work; the cause was not found.
+
+Run 2 (stage of ``8211c0f``) unrouted the nets of the neighbours in the rows above and below as
+well, so that the first route would not stop: the repairs came out the same (106 cells), 1,388
+nets were unrouted on 543 cells, and the router stopped again on DRT-1231 at the same pin, at 90%
+of its first pass (7,495 violations), after 27 minutes. The run was stopped there by hand, since
+the restart had left run 1 with violations that the router no longer worked on, and the stage
+went back to the cell's own row.
+
+So the pin loses its access points whether or not its neighbours' wires are kept. The stage
+removes every fill and decap cell before legalizing and places them again after it, on the
+routed database, and ``signoff help layout`` warns that decap cells added after routing can
+break spacing to wires; a decap placed beside the register where a filler stood, or the
+legalized cells themselves, may take the pin's access. Neither was looked at in the database,
+which the failed runs did not write. Next: keep the fill and decap cells that no moved cell
+overlaps where they were, fill the rest with fillers only, and write the database when the
+router stops, so that the pin's surroundings can be read.
 
 Flat timing counts the port budgets from the top's registers
 ------------------------------------------------------------

@@ -101,17 +101,15 @@ foreach inst $locked {
 }
 puts "eco: [llength $changed] new or resized cells"
 
-# Unroute every net on a changed cell and on each cell within 0.3 um of it in its row and in the
-# rows above and below, and route them again. A new or wider cell can take the access point of a
-# neighbour's pin, and the router stops (DRT-1231) on a pin whose kept wire has lost its access
-# point. With the cell's own row alone, the ECO of the route of 2590c96 stopped on the scan
-# enable pin of an untouched collector register, and its second attempt, after that net was
-# unrouted, ended its 20 iterations with 4,363 violations (runs/top_eco.rst).
+# Unroute every net on a changed cell and on each cell within 0.3 um of it in its row, and route
+# them again. A new or wider cell can take the access point of a neighbour's pin, and the router
+# stops (DRT-1231) on a pin whose kept wire has lost its access point. On the route of 2590c96
+# the ECO stopped on the scan-enable pin of an untouched collector register all the same, and
+# again with the rows above and below unrouted too (runs/top_eco.rst), so those rows are not.
 set eco_neighbour_reach 0.3
 set dbu [$block getDbUnitsPerMicron]
 set bin [expr {int(2.0 * $dbu)}]
 set reach [expr {int($eco_neighbour_reach * $dbu)}]
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set bins {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} continue
@@ -126,9 +124,9 @@ set unroute {}
 foreach inst $changed {
   set box [$inst getBBox]
   set x0 [expr {[$box xMin] - $reach}]
-  set y0 [expr {[$box yMin] - $row_height}]
+  set y0 [$box yMin]
   set x1 [expr {[$box xMax] + $reach}]
-  set y1 [expr {[$box yMax] + $row_height}]
+  set y1 [$box yMax]
   for {set bx [expr {$x0 / $bin}]} {$bx <= $x1 / $bin} {incr bx} {
     for {set by [expr {$y0 / $bin}]} {$by <= $y1 / $bin} {incr by} {
       if {![dict exists $bins $bx,$by]} continue
