@@ -98,14 +98,18 @@ of its first pass (7,495 violations), after 27 minutes. The run was stopped ther
 the restart had left run 1 with violations that the router no longer worked on, and the stage
 went back to the cell's own row.
 
-So the pin loses its access points whether or not its neighbours' wires are kept. The stage
-removes every fill and decap cell before legalizing and places them again after it, on the
-routed database, and ``signoff help layout`` warns that decap cells added after routing can
-break spacing to wires; a decap placed beside the register where a filler stood, or the
-legalized cells themselves, may take the pin's access. Neither was looked at in the database,
-which the failed runs did not write. Next: keep the fill and decap cells that no moved cell
-overlaps where they were, fill the rest with fillers only, and write the database when the
-router stops, so that the pin's surroundings can be read.
+So the pin loses its access points whether or not its neighbours' wires are kept. A scratch
+session then repeated the stage's repairs, legalization and refill on the routed database (same
+margins, 106 cells changed) and wrote the database before routing. Within 1 um of the register
+the 94 cells, fill and decap cells included, are the same cells at the same places as in the
+routed database, and its scan-enable net (``net1169``, 25 pins, driven by ``fanout1196``) was not
+changed by the repairs and kept its wire. So neither a moved neighbour nor the refill explains
+the stop: the router took that net up again in its first pass and then found no access point on
+the pin. Its pin access counted 576 unique instances against 567 in the routing stage. The
+cause inside the router was not found. Next: repair on the global route's parasitics with the
+clusters' 32 ps and the slew margin before detailed routing, so that the ECO stage is not needed
+for them, or destroy every wire and route again from the guides, which the top's routing time
+(2 h) makes a full stage.
 
 Flat timing counts the port budgets from the top's registers
 ------------------------------------------------------------
