@@ -326,3 +326,12 @@ detailed routing.
      -
      -
      -
+   * - ``top_eco`` (``make signoff`` at ``cb62e08``, clean clone, one command)
+     - both
+     - cluster SIGNOFF PASS; top SIGNOFF OPEN (size, slack, electrical); own checks
+     - -17.6 ps SS on outputs (4 endpoints), -9.3 ps on registers (2); flat -28.9 ps
+     - -0.051 ns; flat -0.24 ns
+     - +3.6 ps FF; flat +1.3 ps
+     - 0
+     - top drc passes; lvs passes; ir passes; slew 0.338 ns at 8 pins
+     - 85,477 top cells, 169,713 placed in all; 278.6 mW

@@ -155,3 +155,28 @@ at SS (262.8 against 292.6 at FF); ``clk_fabric`` has only top registers (402.4 
 worst path is now the distribution path above, which the views hide; ``m_tready`` into the
 collector's clock gate, -38.9 ps before, passes. Out of the clusters, ``scan_out[4]`` now has
 +8.5 ps SS (+56.9 before), since outputs count from the earlier reference too.
+
+make signoff at cb62e08
+-----------------------
+
+``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` ran as one command on a clean clone of
+``cb62e08`` (52 minutes, 12:05 to 12:57), on the cluster's signed-off database and the top's
+final database built from its routed one by the flow of ``2590c96`` (the ECO runs above wrote
+none). Every stage was up to date. ``runs/signoff.csv`` came out unchanged.
+
+* Cluster: **SIGNOFF PASS**, 26 checks passed (setup +28.7 ps SS, hold +7.7 ps FF, 40.7 mW).
+* Top: **SIGNOFF OPEN**, 25 passed; open size (60,221 cells), slack (setup -9.3 ps on 2 register
+  endpoints and -17.6 ps on 4 outputs at SS; hold +3.6 ps FF) and electrical (slew 0.338 ns at 8
+  pins, both modes), each on its pending row with the same figures as in
+  ``runs/top_grid_signoff.rst``. drc passes on its windows (3 of 3 items), ir passes (278.6 mW),
+  lvs, rtl, clocks, mutants and gatesim pass.
+* ``make nested-drc-check``: passes (0 markers of rule M4.W.3 in this run's windows).
+* ``make reset-xcheck``: passes, and its self-test without the join reset fails as it must.
+* ``make scan-shift``: passes, every chain of both final netlists returned its pattern.
+* ``make flat-timing``: fails, setup -28.9 ps SS (0.24 ns TNS) on the distribution path of D10;
+  hold +1.3 ps FF; typical +110.7 ps setup; shift mode passes.
+* ``make targets-check``: fails on placed cells (169,713, 1.451 of 117,000) and cluster
+  utilization (52.75% against 54% +- 1); the other 9 targets pass.
+
+``make signoff`` ended ``signoff: failed: flat-timing targets-check``, both listed on
+``signoff/pending``.

@@ -142,7 +142,8 @@ $(eval $(call top_backend_stage,extract,route))
 $(eval $(call top_backend_stage,eco,extract,flow/top/routing.tcl flow/common/eco_route.tcl))
 
 # The final database comes from the routed one. TOP_FINAL_FROM=eco takes it from the ECO stage,
-# whose detailed route stopped with DRT-1231 on a pin of an untouched register in iteration 2.
+# whose detailed route on the route of 2590c96 stopped with DRT-1231 on the scan-enable pin of an
+# untouched register and then ended with 4,363 violations (runs/top_eco.rst).
 TOP_FINAL_FROM ?= route
 .PHONY: top-final
 top-final: top-$(TOP_FINAL_FROM)

@@ -15,26 +15,24 @@ all signal pins on the spine-facing top edge), drawn from its GDS by `scripts/la
 
 **Status: not signed off.** The RTL, the testbench and the reference model are complete and pass.
 The join cluster is routed and streamed to GDS, and `signoff run signoff/join_cluster.toml` gives
-**SIGNOFF PASS** on it (26 checks passed, run again from a clean clone of `7ba9c6c` on the layout
-built by the flow of that commit). The top was rebuilt from its floorplan with the new supply grid
-(the cluster's M6 supply straps in pieces in its abstract, M8 and M9 straps of 2.0 um every 3 um,
-sources at the bumps) and the repair margins of commits `53cd12a` and `2590c96`, detail-routed
-with no router violation, streamed to GDS and signed off by the steps of `make signoff` on a clean
-clone of `62e26ea` (runs/top_grid_signoff.rst). **IR now passes at the top** (0.91%, was 6.37%)
-and so does hold (+3.6 ps FF); clocks, drc, lvs and rtl pass. That run ended SIGNOFF FAIL on
-electrical, whose pending row had been taken out ahead of it; with the row back with its figure,
-the top's whole run in the working tree at `835d465` ends **SIGNOFF OPEN** (26 passed). Open, each in
-`signoff/pending` with its figure and cause: size (60,221 cells), slack (-17.6 ps at SS on 4 fabric
-outputs, -9.3 ps on 2 register paths), electrical (slew 0.338 ns at 8 pins), flat timing (-28.9
-ps since it counts the port budgets from the top's own registers, as the sign-off does; the
-cluster's Liberty views read a distribution path 32 ps too well, doc/design_review.rst D10),
-placed cells (169,713) and the cluster's utilization (52.75%). The drc row of nested lane
-memories stays a `tool:` row. The top's final database is built from the routed one: the ECO
-stage, which now repairs slew and sizes setup with the views' 32 ps added at the clusters, met
-its targets on its timing (+15.2 ps SS with the 32 ps, +8.2 ps FF, no slew violator), but its
-detailed route ended with 4,363 violations after a DRT-1231 stop and restart
-(runs/top_eco.rst). Every figure in the table below is from these runs unless the row says
-otherwise.
+**SIGNOFF PASS** on it (26 checks passed). The top was rebuilt from its floorplan with the new
+supply grid (the cluster's M6 supply straps in pieces in its abstract, M8 and M9 straps of 2.0 um
+every 3 um, sources at the bumps) and the repair margins of commits `53cd12a` and `2590c96`,
+detail-routed with no router violation and streamed to GDS (runs/top_grid_signoff.rst). `make
+signoff` ran as one command on a clean clone of `cb62e08` in 52 minutes (runs/top_eco.rst): the
+cluster gives SIGNOFF PASS, and the top **SIGNOFF OPEN** (25 passed). IR (0.91%), hold (+3.6 ps
+FF), clocks, drc, lvs and rtl pass at the top. Open, each in `signoff/pending` with its figure and
+cause: size (60,221 cells), slack (-17.6 ps at SS on 4 fabric outputs, -9.3 ps on 2 register
+paths), electrical (slew 0.338 ns at 8 pins), flat timing (-28.9 ps; it now counts the port
+budgets from the top's own registers, as the sign-off does, and the cluster's Liberty views read
+a distribution path 32 ps too well, doc/design_review.rst D10), placed cells (169,713) and the
+cluster's utilization (52.75%); `make signoff` ends with flat-timing and targets-check failed.
+The drc row of nested lane memories stays a `tool:` row (signoff is still 1.6d). The top's final
+database is built from the routed one: the ECO stage, which now repairs slew and sizes setup with
+the views' 32 ps added at the clusters, met its targets on its timing (+15.2 ps SS with the 32
+ps, +8.2 ps FF, no slew violator), but its detailed route stopped on DRT-1231 and then ended with
+4,363 violations (runs/top_eco.rst). Every figure in the table below is from these runs unless
+the row says otherwise.
 
 **RTL freeze** is declared at commit `9430690`, with the die then at 336.582 x 224.4 um (248.4 um
 high since the taller corridors, a floorplan change) and the cluster outline at 162.0 x 51.84 um
@@ -45,13 +43,14 @@ reason from a report, a review finding or a failing test.
 
 Figures name the run that made them: **bench** is `signoff run signoff/merge_join.toml --only
 lock,design,bench,coverage,mutants` (top) and the mutants of the cluster's own run, on the bench
-of commit `2072839`; **cluster sign-off** is the whole `signoff run signoff/join_cluster.toml`
-(SIGNOFF PASS) of `make cluster-signoff` on a clean clone of `7ba9c6c`; **top sign-off** is the
-whole `signoff run signoff/merge_join.toml -j 8 --record` of the `make signoff` steps on a clean
-clone of `62e26ea` (runs/top_grid_signoff.rst), on the top's final database and GDS built from
-its routed one by the flow of `2590c96`; **targets**, **scan shift** and **flat timing** are `make
-targets-check`, `make scan-shift` and `make flat-timing` of the same steps, on the same final
-database and netlist; the other figures come from the records in `runs/`.
+of commit `2072839`; **cluster sign-off** and **top sign-off** are the whole `signoff run
+signoff/join_cluster.toml -j 8 --record` (SIGNOFF PASS) and `signoff run signoff/merge_join.toml
+-j 8 --record` (SIGNOFF OPEN) of one `make signoff` on a clean clone of `cb62e08`
+(runs/top_eco.rst), on the cluster's final database and on the top's final database and GDS
+built from its routed one by the flow of `2590c96`; **targets**, **scan shift** and **flat
+timing** are `make targets-check`, `make scan-shift` and `make flat-timing` of the same `make
+signoff`, on the same final databases and netlists; the other figures come from the records in
+`runs/`.
 
 | Target | Required | Measured | Run | Status |
 |---|---|---|---|---|
@@ -59,9 +58,9 @@ database and netlist; the other figures come from the records in `runs/`.
 | Function, coverage | bench passes; 90% lines and branches | 11 of 11 runs pass; 100% lines, 100% branches | bench | met |
 | Mutants | 85% of 30, 70% of 20 in control | top 93% (28 of 30), 100% (20 of 20); cluster 100% (30 of 30), 95% (19 of 20) | bench | met; 3 survivors argued in doc/verification.rst |
 | Join clock, cluster | 0.943 ns at SS, hold at FF | setup +28.7 ps SS, hold +7.7 ps FF, both modes | cluster sign-off | met |
-| Join clock, top | 0.943 ns at SS, hold at FF | routed extraction, without the ECO stage: setup -9.3 ps SS on registers (2 endpoints, u_window.probe_a_rec[25] into u_search.probe_item[55]) and -17.6 ps on outputs (4, fabric outputs); hold +3.6 ps FF, both modes | top sign-off | open |
+| Join clock, top | 0.943 ns at SS, hold at FF | routed database (the ECO stage's route did not finish, runs/top_eco.rst): setup -9.3 ps SS on registers (2 endpoints, u_window.probe_a_rec[25] into u_search.probe_item[55]) and -17.6 ps on outputs (4, fabric outputs); hold +3.6 ps FF, both modes | top sign-off | open |
 | Clock skew at the ports, top | 47.2 ps clk_join, 50 ps clk_fabric | 35.3 ps and 23.4 ps at SS, no register over at any corner | top sign-off | met |
-| Flat timing across both levels | no negative slack | setup -28.9 ps SS (TNS 0.24 ns; a distribution path into `u_cluster_2`, which the cluster's views read 32 ps too well: doc/design_review.rst, D10); hold +1.3 ps FF; port budgets from the top's own registers, as in the top's sign-off | flat timing of `6811994` at SS and FF (runs/top_eco.rst) | open |
+| Flat timing across both levels | no negative slack | setup -28.9 ps SS (TNS 0.24 ns; a distribution path into `u_cluster_2`, which the cluster's views read 32 ps too well: doc/design_review.rst, D10); hold +1.3 ps FF; port budgets from the top's own registers, as in the top's sign-off | flat timing | open |
 | Uncertainty, OCV, port budgets | 30/8 ps, 5%, 380/470/450/500 ps | in both levels' SDC; sdc, constrained, exceptions pass at both levels | cluster sign-off, top sign-off | met |
 | Cluster utilization | 54% | 52.75% routed | targets | open (1.25 points low) |
 | Channel between clusters | <= 12 um | 12.000 um, both rows | targets | met |
@@ -118,11 +117,14 @@ failing on its bad inputs. At `83c3623`, `make signoff` ran every step on a clea
 with the top's sign-off, flat timing and the targets check failing (runs/top_make_signoff.rst).
 At `62e26ea` its steps were run on a clean clone as separate targets, the cluster's first and the
 top's sign-off beside the own checks (runs/top_grid_signoff.rst); the top's sign-off, flat timing
-and the targets check failed on the misses now listed in `signoff/pending`. The top's final database comes from the routed
-database by default; `make top-final TOP_FINAL_FROM=eco` builds it from the ECO stage, which on
-a DRT-1231 stop unroutes the named pin's net and routes again, up to four attempts (run at the
-top only before that retry existed, when its route stopped). `make top-pin-check` checks the placed top's pins against
-the straps and each other before the route.
+and the targets check failed on the misses then listed in `signoff/pending`. At `cb62e08`
+`make signoff` ran as one command on a clean clone in 52 minutes and ended with flat timing and
+the targets check failed, the top SIGNOFF OPEN (runs/top_eco.rst). The top's final database
+comes from the routed database by default; `make top-final TOP_FINAL_FROM=eco` builds it from the
+ECO stage, which repairs slew, setup and hold on the routed extraction and, on a DRT-1231 stop,
+unroutes the named pin's net and routes again, up to four attempts; on the route of `2590c96` it
+stopped on DRT-1231 and then ended with 4,363 violations (runs/top_eco.rst). `make
+top-pin-check` checks the placed top's pins against the straps and each other before the route.
 
 ## Repository
 
