@@ -180,3 +180,8 @@ none). Every stage was up to date. ``runs/signoff.csv`` came out unchanged.
 
 ``make signoff`` ended ``signoff: failed: flat-timing targets-check``, both listed on
 ``signoff/pending``.
+
+``make flat-timing-self-test THREADS=3`` on the same clone at ``4217937``: each of its four bad
+inputs failed as it must (a 400 ps period: -514.3 ps; parasitics read into ``u_cluster_4``; one
+copy's parasitics left out: 20,807 unannotated drivers; constraints without
+``at_mean_arrival``).
