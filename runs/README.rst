@@ -36,6 +36,15 @@ detailed routing.
      -
      -
      - 66,621 cells (59,852 logic), 13,529 flops
+   * - ``top_synth`` (ABC's area script, scratch clone of ``dd16e8c``)
+     - top
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 67,307 cells (61,815 logic; 60,221 with the speed script)
    * - ``top_early_grt``
      - top
      - global route of an untimed placement
@@ -371,3 +380,12 @@ detailed routing.
      - 0
      - 0 after 9 iterations (2 h 2 min)
      - 1,108 hold buffers at the global route; 7 cells swapped by the ECO
+   * - ``top_grt_rc`` (``make signoff`` at ``dd16e8c``, clean clone, one command)
+     - both
+     - cluster SIGNOFF PASS; top SIGNOFF OPEN (size); own checks, flat timing passes
+     - +12.0 ps SS on outputs, +15.1 ps on registers; flat +7.9 ps
+     - 0; flat 0
+     - +3.1 ps FF; flat +1.4 ps FF
+     - 0
+     - top drc passes; lvs passes; ir passes; slew 317.4 ps, no pin over
+     - 85,470 top cells, 169,706 placed in all; 278.6 mW

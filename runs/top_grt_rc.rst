@@ -150,8 +150,13 @@ Weakness found: inside the ECO session, the whole-design worst slack read after 
 -1146.3 ps SS (TNS -156.0 ns), while each swapped register's own slack reads as above. A fresh
 session of the same database (``final.tcl``: +6.5 ps) and two scratch sessions that repeated the
 swaps on the routed database, with and without the clusters' 32 ps, read +6.5 ps and show no
-such path. The cause was not found; the stage's figure ``eco_repaired`` is not a result, and the
-figures above come from the final stage.
+such path. The stage's figure ``eco_repaired`` of this run is not a result, and the figures above
+come from the final stage. The cause was found later, on the route of ``16ae2b6`` (below): the
+timer's incremental slacks go stale after the swaps and swaps back. A scratch session that
+repeated the stage read -1138.4 ps SS after the swaps and +11.1 ps once ``sta::arrivals_invalid``
+had it retime the arrivals, the figure of a fresh session. A second scratch session that retimed
+the arrivals before every slack query made the same seven swaps with the same slacks and read
++11.1 ps SS and +160.0 ps FF at the end. The stage now does the same before each query.
 
 Weakness found: a setup uncertainty set on a pin takes the place of the clock's for hold as well.
 A scratch session on this routed database set 32 ps of setup uncertainty on the clusters' clock
@@ -207,11 +212,32 @@ from one CI run:
 * detailed route: no violation after 9 iterations (38,716 after the first), 2 h 2 min;
 * ECO: 7 scan flops R to SL (``fab_out_data[94]`` -10.5 ps to +80.0 ps, ``fab_out_data[464]``
   -10.4 ps to +68.5 ps, five more below 15 ps); the in-session whole-design figure read
-  -1138.4 ps again, the same weakness as above;
+  -1138.4 ps again, the stale slacks described above;
 * final database: setup +11.1 ps SS, TNS 0, hold +6.6 ps FF;
 * ``make flat-timing`` on it: **passes**, setup +7.9 ps SS (``u_cluster_0`` to ``scan_out[4]``),
   hold +1.4 ps FF (``u_distributor.lane[4].reader.second[51]`` into ``u_cluster_1``), no negative
   slack at any corner in either mode.
 
-``make signoff`` has not been run on this database; the figures of the README's table stay those
-of ``627e36d`` above.
+``make signoff`` at ``dd16e8c``
+-----------------------------
+
+``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` ran as one command on a clean clone of
+``dd16e8c`` whose ``build`` link held the database above, in 48 minutes. Every stage was up to
+date, so nothing was rebuilt.
+
+* Cluster: **SIGNOFF PASS**, 26 passed (setup +28.7 ps SS, hold +7.7 ps FF, IR 0.38%).
+* Top: **SIGNOFF OPEN**, 27 passed, open: size (60,221 cells). Setup +15.1 ps SS on registers
+  (``u_search.probe_item_valid`` to ``u_window.bus[3].select_1[1]``) and +12.0 ps on outputs
+  (``fab_out_data[447]``), hold +3.1 ps FF (``fab_in_data[496]`` into ``u_fabric.stage1_data``),
+  slew 317.4 ps worst and no pin over, clock slew 30.4 ps TT, port skew 36.3 ps clk_join and
+  23.4 ps clk_fabric at SS, IR 0.91% VDD and 0.86% VSS at 278.6 mW, drc, lvs, rtl and equiv pass.
+* The drc row of the nested lane memories stays: drc passed on its 170 of 850 windows, and the
+  command notes that nothing failed under the row, but none of the windows covers the lane
+  memory's pins where the markers lie, and signoff is still 1.6d.
+* nested-drc-check, reset-xcheck and scan-shift pass.
+* flat-timing **passes**: setup +7.9 ps SS, hold +1.4 ps FF, no negative slack at any corner in
+  either mode. Its pending row is removed.
+* targets-check fails on placed cells (169,706 = 85,470 + 4 x 21,059) and the cluster's
+  utilization (52.75%); the other 9 targets pass.
+
+``make signoff`` ended with targets-check alone failed.

@@ -35,3 +35,28 @@ Findings
   in all.
 * The black box's instances carry the parameters that the front end writes for its local
   parameters. ``top-synth-run`` strips them from ``synth.v``, because OpenSTA can't read them.
+
+ABC's area script
+-----------------
+
+The size check counts the synthesized top's cells without buffers and ties, and the top holds
+60,221 of them against the 51,000 that it allows. To see how much of the excess is mapping, the top
+was synthesized at commit ``dd16e8c`` in a scratch clone whose ``flow/top/config.mk`` set
+``ABC_AREA = 1`` (ABC's area script in place of the speed script), with every other setting as
+committed. The synthesis report (``synth_stat.txt``) of each run gives:
+
+================================ ============== ==============
+Figure                           Speed script   Area script
+================================ ============== ==============
+standard cells                   67,228         67,307
+logic cells (size check)         60,221         61,815
+buffers and ties                 7,007          5,492
+flops                            13,522         13,522
+standard-cell area (um2)         8,892.8        8,908.3
+SLVT cells                       6,528          10,664
+================================ ============== ==============
+
+The area script saves buffers but maps the logic into more cells, so it moves the count away from
+the limit. The excess is in the RTL (the lane readers with their return paths and the collector's
+input buffers, doc/design_review.rst, D6), and the flow keeps the speed script. The area run was
+synthesis only; nothing after it was built.

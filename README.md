@@ -15,23 +15,21 @@ all signal pins on the spine-facing top edge), drawn from its GDS by `scripts/la
 
 **Status: not signed off.** The RTL, the testbench and the reference model are complete and pass.
 The join cluster is routed and streamed to GDS, and `signoff run signoff/join_cluster.toml` gives
-**SIGNOFF PASS** on it (26 checks passed). The top was routed again from its repaired placement
-with a global route stage that times its estimate with 10% more wire capacitance (the routed
-extraction's excess on the long nets) and with the clusters' views' 32 ps setup optimism added
-at their clock pins (doc/design_review.rst D10), detail-routed with no router violation, then
-given an ECO of threshold-voltage swaps that keeps every wire (10 scan flops to SL), and
-streamed to GDS (runs/top_grt_rc.rst). `make signoff` ran as one command on a clean clone of
-`627e36d` in 61 minutes: the cluster gives SIGNOFF PASS, and the top **SIGNOFF OPEN** with 27
-checks passed and only size open. Setup (+11.7 ps SS), hold (+3.0 ps FF), slew, clocks, IR
-(0.91%), drc, lvs and rtl pass at the top. Open, each in `signoff/pending` with its figure and
-cause: size (60,221 cells), flat timing (hold -3.6 ps FF on a scan input into `u_cluster_3`;
-setup now passes at +9.5 ps SS), placed cells (169,700) and the cluster's utilization (52.75%);
-`make signoff` ends with flat-timing and targets-check failed. The flat hold miss comes from the
-global route stage, whose setup uncertainty on the clusters' clock pins also took the place of
-their hold uncertainty; the flow of `8f798f7` keeps it. The top routed with that flow (at
-`16ae2b6`) passes flat timing (setup +7.9 ps SS, hold +1.4 ps FF) and the flow's own timing
-(+11.1 ps SS, +6.6 ps FF), but `make signoff` has not been run on it yet (runs/top_grt_rc.rst). The drc row of nested lane memories stays a `tool:` row (signoff is still 1.6d). Every
-figure in the table below is from these runs unless the row says otherwise.
+**SIGNOFF PASS** on it (26 checks passed). The top was routed from its repaired placement with a
+global route stage that times its estimate with 10% more wire capacitance (the routed
+extraction's excess on the long nets) and with the clusters' views' 32 ps setup optimism added at
+their clock pins while keeping their hold uncertainty (doc/design_review.rst D10), detail-routed
+with no router violation, then given an ECO of threshold-voltage swaps that keeps every wire (7
+scan flops to SL), and streamed to GDS (runs/top_grt_rc.rst). `make signoff` ran as one command
+on a clean clone of `dd16e8c` in 48 minutes: the cluster gives SIGNOFF PASS, and the top
+**SIGNOFF OPEN** with 27 checks passed and only size open. Setup (+12.0 ps SS), hold (+3.1 ps
+FF), slew, clocks, IR (0.91%), drc, lvs, rtl and equiv pass at the top, and flat timing across
+both levels passes (+7.9 ps SS, +1.4 ps FF). Open, each in `signoff/pending` with its figure and
+cause: the top's size (60,221 cells against 51,000), placed cells (169,706 against about
+117,000), the cluster's utilization (52.75%) and the lane count that the sizing rule points to;
+`make signoff` ends with targets-check alone failed. The drc row of nested lane memories stays a
+`tool:` row (signoff is still 1.6d). Every figure in the table below is from this run unless the
+row says otherwise.
 
 **RTL freeze** is declared at commit `9430690`, with the die then at 336.582 x 224.4 um (248.4 um
 high since the taller corridors, a floorplan change) and the cluster outline at 162.0 x 51.84 um
@@ -44,9 +42,10 @@ Figures name the run that made them: **bench** is `signoff run signoff/merge_joi
 lock,design,bench,coverage,mutants` (top) and the mutants of the cluster's own run, on the bench
 of commit `2072839`; **cluster sign-off** and **top sign-off** are the whole `signoff run
 signoff/join_cluster.toml -j 8 --record` (SIGNOFF PASS) and `signoff run signoff/merge_join.toml
--j 8 --record` (SIGNOFF OPEN) of one `make signoff` on a clean clone of `627e36d`
+-j 8 --record` (SIGNOFF OPEN) of one `make signoff` on a clean clone of `dd16e8c`
 (runs/top_grt_rc.rst), on the cluster's final database and on the top's final database and GDS
-built by that flow (the route of `2b03137`'s global route stage, then the ECO of `627e36d`);
+built by that flow (the global route of `8f798f7`, then the route, ECO and final stages of
+`16ae2b6`);
 **targets**, **scan shift** and **flat
 timing** are `make targets-check`, `make scan-shift` and `make flat-timing` of the same `make
 signoff`, on the same final databases and netlists; the other figures come from the records in
@@ -58,28 +57,28 @@ signoff`, on the same final databases and netlists; the other figures come from 
 | Function, coverage | bench passes; 90% lines and branches | 11 of 11 runs pass; 100% lines, 100% branches | bench | met |
 | Mutants | 85% of 30, 70% of 20 in control | top 93% (28 of 30), 100% (20 of 20); cluster 100% (30 of 30), 95% (19 of 20) | bench | met; 3 survivors argued in doc/verification.rst |
 | Join clock, cluster | 0.943 ns at SS, hold at FF | setup +28.7 ps SS, hold +7.7 ps FF, both modes | cluster sign-off | met |
-| Join clock, top | 0.943 ns at SS, hold at FF | setup +11.7 ps SS (fabric output `fab_out_data[507]`; +13.7 ps on registers, `fab_in_valid` into a fabric clock gate's enable), hold +3.0 ps FF, both modes | top sign-off | met |
-| Clock skew at the ports, top | 47.2 ps clk_join, 50 ps clk_fabric | 35.6 ps and 23.1 ps at SS, no register over at any corner | top sign-off | met |
-| Flat timing across both levels | no negative slack | setup +9.5 ps SS (it was -28.9 ps on the distribution path that the cluster's views read 32 ps too well, doc/design_review.rst D10); hold -3.6 ps FF (TNS 4.6 ps; `scan_in[39]` into `u_cluster_3`, short of hold buffers since the global route stage's setup uncertainty on the clusters' clock pins took the place of their hold uncertainty, runs/top_grt_rc.rst) | flat timing | open |
+| Join clock, top | 0.943 ns at SS, hold at FF | setup +12.0 ps SS (fabric output `fab_out_data[447]`; +15.1 ps on registers, `u_search.probe_item_valid` into `u_window.bus[3].select_1[1]`), hold +3.1 ps FF, both modes | top sign-off | met |
+| Clock skew at the ports, top | 47.2 ps clk_join, 50 ps clk_fabric | 36.3 ps and 23.4 ps at SS, no register over at any corner | top sign-off | met |
+| Flat timing across both levels | no negative slack | setup +7.9 ps SS (`u_cluster_0` to `scan_out[4]`), hold +1.4 ps FF (a lane reader into `u_cluster_1`), no negative slack at any corner in either mode | flat timing | met |
 | Uncertainty, OCV, port budgets | 30/8 ps, 5%, 380/470/450/500 ps | in both levels' SDC; sdc, constrained, exceptions pass at both levels | cluster sign-off, top sign-off | met |
 | Cluster utilization | 54% | 52.75% routed | targets | open (1.25 points low) |
 | Channel between clusters | <= 12 um | 12.000 um, both rows | targets | met |
 | SLVT share | <= 32% of cells | cluster 0.47%, top 4.32%, whole 2.41% | targets | met |
 | Scan chains | <= 400 flops, every chain flushes | cluster 12 of 341-342; top 84 of 341-379 (48 through the clusters); every chain returned its pattern on both final netlists | targets, scan shift | met |
-| Static IR drop | cluster 0.6%, top 1.8% at virus power | cluster 0.38%; top 0.91% VDD, 0.86% VSS at 278.7 mW | cluster sign-off, top sign-off | met |
-| Placed cells | about 117,000 | 85,464 + 4 x 21,059 = 169,700 | targets | open |
-| Top size | 51,000 logic cells in synthesis | 60,221 (register arrays in flops) | top sign-off | open |
+| Static IR drop | cluster 0.6%, top 1.8% at virus power | cluster 0.38%; top 0.91% VDD, 0.86% VSS at 278.6 mW | cluster sign-off, top sign-off | met |
+| Placed cells | about 117,000 | 85,470 + 4 x 21,059 = 169,706 | targets | open |
+| Top size | 51,000 logic cells in synthesis | 60,221 (register arrays in flops; 61,815 with ABC's area script, runs/top_synth.rst) | top sign-off | open |
 | SRAM macros | 25 | 8 + 1 at the top, 4 x 4 in the clusters | targets | met |
 | DRC, LVS | clean | cluster 0 markers, LVS clean; top: router 0 violations, LVS passes (7 of 7), drc passes on 170 of 850 windows; an earlier run's windows held 52 M4.W.3 markers on a lane memory nested in a cluster, which the top-level drc leaves empty (tool row; `make nested-drc-check` stands in and passes) | cluster sign-off, top sign-off | met at the cluster; top open (tool row) |
 | Netlist against the RTL, top | equal by proof or over random cycles | rtl passes: outputs, macro inputs and 13,909 of 13,911 registers proved, the other 2 with no difference in 64 random runs of 20,000 cycles; equiv passes | top sign-off | met |
-| Slew, top | 320 ps data, 60 ps clock | 319.7 ps at SS (worst, a lane reader's clock-gate enable), no pin over; clock 30.4 ps TT | top sign-off | met |
+| Slew, top | 320 ps data, 60 ps clock | 317.4 ps at SS (worst), no pin over; clock 30.4 ps TT | top sign-off | met |
 
 ![Routed top, M2 to M7](runs/top_route_vt_eco.png)
 
 *The routed top (336.582 x 248.4 um) drawn from its GDS by `scripts/layout_picture.py`: the four
 clusters north and south, the spine between them with M6 (violet) and M7 (grey) over it; final
-database of the flow of commit `627e36d` (route of `2b03137`'s global route stage, then the ECO
-of flavour swaps).*
+database signed off at commit `dd16e8c` (global route of `8f798f7`, route, ECO of flavour swaps
+and final stages of `16ae2b6`).*
 
 ## Building and testing
 
@@ -121,8 +120,8 @@ top's sign-off beside the own checks (runs/top_grid_signoff.rst); the top's sign
 and the targets check failed on the misses then listed in `signoff/pending`. At `cb62e08`
 `make signoff` ran as one command on a clean clone in 52 minutes and ended with flat timing and
 the targets check failed, the top SIGNOFF OPEN (runs/top_eco.rst). At `627e36d` it ran the same
-way in 61 minutes, with the same two steps failed and the top open on size alone
-(runs/top_grt_rc.rst). The top's final database comes from the ECO stage by default, which only
+way in 61 minutes, with the same two steps failed and the top open on size alone, and at
+`dd16e8c` in 48 minutes with targets-check alone failed (runs/top_grt_rc.rst). The top's final database comes from the ECO stage by default, which only
 swaps threshold-voltage flavours on the routed database, so every wire stays; `make top-final
 TOP_FINAL_FROM=route` builds it from the routed database as it is. An earlier ECO that added
 cells and routed again stopped on DRT-1231 and then ended with 4,363 violations (runs/top_eco.rst). `make
