@@ -52,7 +52,11 @@ proc master_footprint {master} {
 }
 
 # Worst setup and hold slack over an instance's pins
+# After replace_cell swaps and swaps back, the timer's incremental slacks went stale: the whole
+# design read -1138 ps at SS in this session and +11.1 ps in a fresh one. Each query therefore
+# retimes the arrivals first.
 proc instance_slacks {inst} {
+  sta::arrivals_invalid
   set setup 1e9
   set hold 1e9
   foreach pin [get_pins -of_objects $inst] {
