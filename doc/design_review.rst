@@ -161,9 +161,12 @@ made the block unbuildable.
        bank-to-reader return paths and a collector with four 8-entry input buffers: the top
        synthesizes to 59,852 logic cells against the 51,000 that sign-off allows.
      - serious
-     - Not fixed. The return paths were halved and unqualified resets removed; a smaller
-       collector buffer needs the cluster's credit count changed and the cluster hardened again.
-     - ``signoff/pending`` (size), runs/top_synth.rst
+     - The return paths were halved and unqualified resets removed first (60,221 cells). After
+       the freeze, register groups that load on one event were put behind clock gates, the
+       collector's buffers and the readers' output words are read as AND-ORs of one-hot selects,
+       and the second fabric stage is held inverted: 49,309 cells, with every port and cycle
+       kept. The collector's buffers keep their eight entries.
+     - size check of ``signoff run``; runs/top_synth.rst (Size); every bench run
    * - D7
      - The cluster was signed off taking ``scan_enable`` at its pin a quarter period after its
        registers' clock, and the top's port had the same quarter, so nothing was left for the

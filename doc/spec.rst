@@ -330,6 +330,14 @@ um, which made the spine 144 um and the die 248.4 um high. This is a floorplan c
 change; its reason is the first detailed route of the top, which failed in the corridors beside
 the inner banks (runs/top_detail_route.rst).
 
-Two open items could still call for an RTL change, each with its reason on record in
-``signoff/pending``: the top's synthesized size (``merge_join:size:logic_cells``) and the lane
-count that the sizing rule points to (``lanes_sizing``).
+The top's synthesized size called for an RTL change after the freeze. The size check of
+``make signoff`` at ``dd16e8c`` counted 60,221 logic cells against the 51,000 that it allows
+(runs/top_synth.rst, Size). The change keeps every port, every cycle of the engine and the
+workload's 215.1 cycles per 1,024 steps. It adds clock gates to register groups that load on one
+event (the stream inputs' skid entries, the split search's boundaries and FIFO entries, the lane
+readers' slots and fetch pointers), reads the collector's buffers and the readers' output words
+as AND-ORs of one-hot selects, and holds the second fabric stage inverted. The top then
+synthesizes to 49,309 logic cells.
+
+The lane count that the sizing rule points to (``lanes_sizing``) could still call for an RTL
+change, with its reason on record in ``signoff/pending``.

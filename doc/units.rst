@@ -85,6 +85,11 @@ and kept records form a prefix. After TLAST is accepted, ``s_tready`` stays low 
 ``job_release``. B's ``s_tready`` is also low until ``allow``. ``s_tready`` is low while ``rst``
 is asserted.
 
+The skid buffer has two entries, each behind its own clock gate. The entry at the write pointer is
+free whenever ``s_tready`` is 1, so it is loaded in every cycle with ``s_tready`` at 1, and a beat
+that is not accepted leaves it free. The gate's enable then comes from registers and not from
+``s_tvalid``.
+
 window_buffer
 -------------
 
@@ -161,6 +166,10 @@ The tile limit (``tile_limit``, 0 = none) stops the search after that many tiles
 ``search_done`` then rises as well;
 ``limit_reached`` then rises and stays until ``job_release``, and the last tile's ``tile_cut[16]``
 is sent as 0, because no lane will take the right side of that boundary.
+
+Each boundary's co-rank and bracket limits, and each of the two entries of the FIFO of pending
+searches, are clocked through a clock gate of their own, enabled by the write of that boundary or
+entry.
 
 .. list-table::
    :header-rows: 1
@@ -242,6 +251,12 @@ Ports towards the clusters: ``dist_valid[15:0]``, ``dist_kind[15:0]``, ``dist_da
 (lane g in bits 64g+63:64g) and ``dist_credit[15:0]``. The top adds one register stage on each
 side of the spine-to-cluster wires.
 
+Each lane reader holds two sub-slice slots and a fetch pointer. The next slot, the current slot's
+later side and the fetch pointer are each clocked through a clock gate, enabled by the load, by
+the promotion of the next slot and by a promotion or a grant. The reader's output word is an
+AND-OR of its four one-hot sources (descriptor, held upper record, upper and lower record of the
+returned word).
+
 join_cluster and join_lane
 --------------------------
 
@@ -307,6 +322,9 @@ output beat, records in slots 0 up, and never waits to fill a beat. Carry items 
 number ``16 x job_tiles``, the fix-up is idle and no record is left, it sends the status beat, and
 pulses ``job_release`` when that beat is accepted.
 
+Each buffer keeps a one-hot copy of its read pointer beside the binary one, and its head is read
+as an AND-OR of the entries under that copy.
+
 config_status
 -------------
 
@@ -319,7 +337,9 @@ fabric_pipe
 
 Two registers on ``clk_fabric``: stage 1 takes ``fab_in_data`` when ``fab_in_valid`` is 1, stage 2
 takes stage 1 when stage 1's valid is 1. The data stages are clock-gated by those enables and have
-no reset; the two valid registers are cleared by ``rst_fabric_n`` directly.
+no reset; the two valid registers are cleared by ``rst_fabric_n`` directly. Stage 2 holds the word
+inverted, because the kit's flops have only an inverted output, so each ``fab_out_data`` port is
+driven straight from its flop.
 
 Wrappers
 --------

@@ -260,9 +260,9 @@ Results on the RTL
 ------------------
 
 Every run passes on the RTL in ``signoff run signoff/merge_join.toml --only
-lock,design,bench,coverage,mutants``, with the workload at 215.1 cycles per 1,024 steps and 2.9 s
-of simulation for the eleven runs together. Coverage is 100% of lines (1,344) and of branches
-(569). The cluster's own sign-off run, ``signoff run signoff/join_cluster.toml --only
+lock,design,bench,coverage,mutants``, with the workload at 215.1 cycles per 1,024 steps and 3.1 s
+of simulation for the eleven runs together. Coverage is 100% of lines (1,337) and of branches
+(552). The cluster's own sign-off run, ``signoff run signoff/join_cluster.toml --only
 bench,mutants``, uses the same bench with the mutated cluster module in all four copies.
 
 .. list-table::
@@ -272,7 +272,7 @@ bench,mutants``, uses the same bench with the mutated cluster module in all four
      - Mutants over all modules
      - Mutants in control logic
    * - top
-     - 28 of 30 caught (93%), 1 proved equivalent, 1 set aside by the RAM rule
+     - 27 of 30 caught (90%), 1 proved equivalent
      - 20 of 20 caught (100%), 3 proved equivalent
    * - cluster
      - 30 of 30 caught (100%), 2 proved equivalent
@@ -310,7 +310,7 @@ next, once in every lane. The ``overflow`` run adds a job with runs of five to e
 boundaries 1 to 16 and of five to nine B records at boundaries 17 to 32, each against one to four
 records on the other side, so that every lane holds an overflowing run of each side.
 
-Three mutants survive:
+Four mutants survive:
 
 .. list-table::
    :header-rows: 1
@@ -328,6 +328,12 @@ Three mutants survive:
        being held. Beat writes alternate bank pairs every cycle, so a reader alone on the bank can
        lose every time, but only until the window fills and the writes stop. The output is the
        same, and the workload takes 214.9 cycles per 1,024 steps instead of 215.1.
+   * - ``join_lane.sv``: ``rst`` stuck at 0 in the logic of ``replay_left`` (top, lane 2 of
+       ``u_cluster_2``)
+     - ``replay_left`` is not cleared by reset and follows its other logic. It is read only while
+       ``replay_active`` is 1, and ``replay_active`` is cleared by reset and set only in the cycle
+       that loads ``replay_left`` from the run length, so no read sees the value kept through
+       reset.
    * - ``join_lane.sv``: ``carry_has_records`` stuck at 0 in the logic of ``carry_req`` (cluster)
      - Equivalent at the engine's ports, as argued below.
 

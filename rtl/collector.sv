@@ -127,6 +127,8 @@ module collector
     logic [1:0]         second_kind;
     logic               valid_q;
     logic [1:0]         kind_q;
+    logic [COLL_CREDITS-1:0] read_select;
+    logic [ITEM_W-1:0]  head_word;
 
     assign incoming_kind = coll_kind[2*c +: 2];
 
@@ -164,14 +166,17 @@ module collector
       if (rst) begin
         write_ptr <= '0;
         read_ptr <= '0;
+        read_select <= COLL_CREDITS'(1);
         fill <= '0;
         valid_q <= 1'b0;
         kind_q <= '0;
       end else begin
         if (coll_valid[c])
           write_ptr <= write_ptr + 1'b1;
-        if (pop[c])
+        if (pop[c]) begin
           read_ptr <= next_ptr;
+          read_select <= {read_select[COLL_CREDITS-2:0], read_select[COLL_CREDITS-1]};
+        end
         fill <= fill_next;
         valid_q <= fill_next != '0;
         if (pop[c])
@@ -183,13 +188,22 @@ module collector
 
     assign head_valid[c] = valid_q;
     assign head_kind[c] = kind_q;
-    assign head_data[c] = entry_data[read_ptr];
+    // Read the head through a one-hot copy of the read pointer, as an AND-OR
+    always_comb begin
+      head_word = '0;
+      for (int e = 0; e < COLL_CREDITS; e++)
+        head_word = head_word | ({ITEM_W{read_select[e]}} & entry_data[e]);
+    end
+
+    assign head_data[c] = head_word;
 
 `ifndef SYNTHESIS
     buffer_within_credits: assert property (@(posedge clk) disable iff (rst || !checks_armed)
       coll_valid[c] |-> fill < (DEPTH_W+1)'(COLL_CREDITS) || pop[c]);
     head_kind_tracks_buffer: assert property (@(posedge clk) disable iff (rst || !checks_armed)
       valid_q == (fill != '0) && (!valid_q || kind_q == entry_kind[read_ptr]));
+    read_select_tracks_pointer: assert property (@(posedge clk) disable iff (rst || !checks_armed)
+      read_select == COLL_CREDITS'(1) << read_ptr);
 `endif
   end
 

@@ -47,7 +47,13 @@ module fabric_pipe (
     .gated_clk  (stage2_clk)
   );
 
+  // Hold stage 2 inverted, because the kit's flops have only an inverted output, so each
+  // output port is driven straight from its flop
+  logic [511:0] stage2_data_n;
+
   always_ff @(posedge stage2_clk)
-    fab_out_data <= stage1_data;
+    stage2_data_n <= ~stage1_data;
+
+  assign fab_out_data = ~stage2_data_n;
 
 endmodule

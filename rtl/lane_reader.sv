@@ -95,16 +95,21 @@ module lane_reader
   assign dist_valid = promote | second_valid | rd_dvalid;
   assign dist_kind = promote;
 
-  always_comb begin
-    if (promote)
-      dist_data = {45'd0, B_FIRST, next_tag, next_cut_after, next_cut_before, next_count[1], next_count[0]};
-    else if (second_valid)
-      dist_data = second;
-    else if (flight_high)
-      dist_data = rd_data[WORD_W-1:REC_W];
-    else
-      dist_data = rd_data[REC_W-1:0];
-  end
+  // The four sources are selected one-hot, so the choice is an AND-OR
+  logic send_second;
+  logic send_high;
+  logic send_low;
+  logic [REC_W-1:0] descriptor;
+
+  assign send_second = ~promote & second_valid;
+  assign send_high = ~promote & ~second_valid & flight_high;
+  assign send_low = ~promote & ~second_valid & ~flight_high;
+  assign descriptor = {45'd0, B_FIRST, next_tag, next_cut_after, next_cut_before, next_count[1], next_count[0]};
+
+  assign dist_data = ({REC_W{promote}} & descriptor)
+                   | ({REC_W{send_second}} & second)
+                   | ({REC_W{send_high}} & rd_data[WORD_W-1:REC_W])
+                   | ({REC_W{send_low}} & rd_data[REC_W-1:0]);
 
   // step the fetch pointer past the granted word
   logic [1:0]        take;
@@ -162,26 +167,44 @@ module lane_reader
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (load) begin
-      next_addr[0] <= load_a_addr;
-      next_addr[1] <= load_b_addr;
-      next_count[0] <= load_a_count;
-      next_count[1] <= load_b_count;
-      next_any[0] <= load_a_count != 7'd0;
-      next_any[1] <= load_b_count != 7'd0;
-      next_cut_before <= load_cut_before;
-      next_cut_after <= load_cut_after;
-      next_tag <= load_tag;
-    end
+  // Clock the sub-slice slots and the fetch pointer through gates, since each of them loads on
+  // one event
+  logic load_clk;
+  logic promote_clk;
+  logic fetch_clk;
+
+  clock_gate load_gate (
+    .clk        (clk),
+    .enable     (load),
+    .reset      (rst),
+    .scan_enable(scan_enable),
+    .gated_clk  (load_clk)
+  );
+
+  always_ff @(posedge load_clk) begin
+    next_addr[0] <= load_a_addr;
+    next_addr[1] <= load_b_addr;
+    next_count[0] <= load_a_count;
+    next_count[1] <= load_b_count;
+    next_any[0] <= load_a_count != 7'd0;
+    next_any[1] <= load_b_count != 7'd0;
+    next_cut_before <= load_cut_before;
+    next_cut_after <= load_cut_after;
+    next_tag <= load_tag;
   end
 
-  always_ff @(posedge clk) begin
-    if (promote) begin
-      cur_later_addr <= next_addr[LATER_SIDE];
-      cur_later_count <= next_count[LATER_SIDE];
-      cur_later_any <= next_any[LATER_SIDE];
-    end
+  clock_gate promote_gate (
+    .clk        (clk),
+    .enable     (promote),
+    .reset      (rst),
+    .scan_enable(scan_enable),
+    .gated_clk  (promote_clk)
+  );
+
+  always_ff @(posedge promote_clk) begin
+    cur_later_addr <= next_addr[LATER_SIDE];
+    cur_later_count <= next_count[LATER_SIDE];
+    cur_later_any <= next_any[LATER_SIDE];
   end
 
   // fetch requests and grants
@@ -202,12 +225,20 @@ module lane_reader
     end
   end
 
-  always_ff @(posedge clk) begin
+  clock_gate fetch_gate (
+    .clk        (clk),
+    .enable     (promote | granted),
+    .reset      (rst),
+    .scan_enable(scan_enable),
+    .gated_clk  (fetch_clk)
+  );
+
+  always_ff @(posedge fetch_clk) begin
     if (promote) begin
       fetch_later <= next_first_empty;
       fetch_addr <= next_first_empty ? next_addr[LATER_SIDE] : next_addr[FIRST_SIDE];
       fetch_left <= next_first_empty ? next_count[LATER_SIDE] : next_count[FIRST_SIDE];
-    end else if (granted) begin
+    end else begin
       fetch_later <= later_after;
       fetch_addr <= addr_after;
       fetch_left <= fetch_left_after;

@@ -95,6 +95,7 @@ module merge_join
   ) u_stream_a (
     .clk        (clk_join),
     .rst        (rst),
+    .scan_enable(scan_enable),
     .s_tdata    (a_tdata),
     .s_tkeep    (a_tkeep),
     .s_tuser    (a_tuser),
@@ -123,6 +124,7 @@ module merge_join
   ) u_stream_b (
     .clk        (clk_join),
     .rst        (rst),
+    .scan_enable(scan_enable),
     .s_tdata    (b_tdata),
     .s_tkeep    (b_tkeep),
     .s_tuser    (1'b0),
@@ -214,6 +216,7 @@ module merge_join
   split_search u_search (
     .clk          (clk_join),
     .rst          (rst),
+    .scan_enable  (scan_enable),
     .job_release  (job_release),
     .a_written    (a_written),
     .a_ended      (a_ended),

@@ -3,6 +3,7 @@
 module split_search (
   input  logic            clk,
   input  logic            rst,
+  input  logic            scan_enable,
   input  logic            job_release,
   input  logic [31:0]     a_written,
   input  logic            a_ended,
@@ -385,6 +386,7 @@ module split_search (
   end
 
   // Init stage 2: read the neighbours of the picked boundary
+  // init1_pick is one-hot, so each neighbour is an AND-OR of the boundaries.
   always_comb begin
     pick_k = '0;
     pick_i_left = '0;
@@ -394,21 +396,19 @@ module split_search (
     pick_diagonal_left = '0;
     pick_diagonal_right = '0;
     for (int k = 1; k <= NK; k++) begin
-      if (init1_pick[k]) begin
-        pick_k = KW'(k);
-        pick_diagonal = diagonal[k];
-        pick_diagonal_left = diagonal[left_of(k)];
-        if (left_of(k) != 0) begin
-          pick_i_left = corank_off[left_of(k)];
-        end
-        if (k == NK) begin
-          pick_i_right = tile_rest_a;
-          pick_diagonal_right = tile_rest_b;
-        end else begin
-          pick_i_ref = corank_off[right_of(k)];
-          pick_i_right = corank_off[right_of(k)];
-          pick_diagonal_right = diagonal[right_of(k)];
-        end
+      pick_k = pick_k | ({KW{init1_pick[k]}} & KW'(k));
+      pick_diagonal = pick_diagonal | ({OW{init1_pick[k]}} & diagonal[k]);
+      pick_diagonal_left = pick_diagonal_left | ({OW{init1_pick[k]}} & diagonal[left_of(k)]);
+      if (left_of(k) != 0) begin
+        pick_i_left = pick_i_left | ({OW{init1_pick[k]}} & corank_off[left_of(k)]);
+      end
+      if (k == NK) begin
+        pick_i_right = pick_i_right | ({OW{init1_pick[k]}} & tile_rest_a);
+        pick_diagonal_right = pick_diagonal_right | ({OW{init1_pick[k]}} & tile_rest_b);
+      end else begin
+        pick_i_ref = pick_i_ref | ({OW{init1_pick[k]}} & corank_off[right_of(k)]);
+        pick_i_right = pick_i_right | ({OW{init1_pick[k]}} & corank_off[right_of(k)]);
+        pick_diagonal_right = pick_diagonal_right | ({OW{init1_pick[k]}} & diagonal[right_of(k)]);
       end
     end
   end
@@ -609,10 +609,22 @@ module split_search (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (fifo_push) begin
-      fifo_mem[fifo_write] <= fifo_in;
-    end
+  for (genvar e = 0; e < FIFO_DEPTH; e++) begin : g_fifo
+    logic  fifo_clk;
+    item_t entry;
+
+    clock_gate fifo_gate (
+      .clk        (clk),
+      .enable     (fifo_push && fifo_write == FIFO_AW'(e)),
+      .reset      (rst),
+      .scan_enable(scan_enable),
+      .gated_clk  (fifo_clk)
+    );
+
+    always_ff @(posedge fifo_clk)
+      entry <= fifo_in;
+
+    assign fifo_mem[e] = entry;
   end
 
   // Probe stage: the registers that drive the window
@@ -879,18 +891,39 @@ module split_search (
   end
 
   // Leave the boundary values without reset, because corank_valid and cut_valid qualify them.
-  always_ff @(posedge clk) begin
-    for (int k = 1; k <= NK; k++) begin
-      if (result_corank && (result_k == KW'(k))) begin
-        corank_off[k] <= result_i;
-        bound_i[k] <= result_bound_i[OW-1:0];
-        bound_j[k] <= result_bound_j[OW-1:0];
-        bound_i_carry[k] <= result_bound_i[OW];
-        bound_j_carry[k] <= result_bound_j[OW];
-      end
-      if (result_cut && (result_k == KW'(k))) begin
+  for (genvar k = 1; k <= NK; k++) begin : g_bound
+    logic          bound_clk;
+    logic [OW-1:0] offset;
+    logic [OW-1:0] limit_i;
+    logic [OW-1:0] limit_j;
+    logic          carry_i;
+    logic          carry_j;
+
+    clock_gate bound_gate (
+      .clk        (clk),
+      .enable     (result_corank && (result_k == KW'(k))),
+      .reset      (rst),
+      .scan_enable(scan_enable),
+      .gated_clk  (bound_clk)
+    );
+
+    always_ff @(posedge bound_clk) begin
+      offset <= result_i;
+      limit_i <= result_bound_i[OW-1:0];
+      limit_j <= result_bound_j[OW-1:0];
+      carry_i <= result_bound_i[OW];
+      carry_j <= result_bound_j[OW];
+    end
+
+    assign corank_off[k] = offset;
+    assign bound_i[k] = limit_i;
+    assign bound_j[k] = limit_j;
+    assign bound_i_carry[k] = carry_i;
+    assign bound_j_carry[k] = carry_j;
+
+    always_ff @(posedge clk) begin
+      if (result_cut && (result_k == KW'(k)))
         cut_flag[k] <= result_cut_value;
-      end
     end
   end
 

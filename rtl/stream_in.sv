@@ -7,6 +7,7 @@ module stream_in
 ) (
   input  logic                       clk,
   input  logic                       rst,
+  input  logic                       scan_enable,
 
   // AXI4-Stream port
   input  logic [BEAT_RECS*REC_W-1:0] s_tdata,
@@ -129,14 +130,36 @@ module stream_in
   assign hold_next = hold | (accept & port_last);
   assign ready_next = (fill_next != 2'd2) & ~hold_next & allow;
 
-  // load the skid entries
-  always_ff @(posedge clk) begin
-    if (accept) begin
-      entry_data[write_ptr] <= s_tdata;
-      entry_keep[write_ptr] <= {s_tkeep[24], s_tkeep[16], s_tkeep[8], s_tkeep[0]};
-      entry_config[write_ptr] <= port_config;
-      entry_last[write_ptr] <= port_last;
+  // Load the skid entries, each behind its own clock gate
+  // The entry at the write pointer is free whenever s_tready is high, so it is loaded on every
+  // ready cycle and a beat that is not accepted leaves it free. The gate's enable then comes
+  // from registers, not from s_tvalid at the port.
+  for (genvar e = 0; e < 2; e++) begin : g_entry
+    logic                 entry_clk;
+    logic [BEAT_W-1:0]    data;
+    logic [BEAT_RECS-1:0] keep;
+    logic                 config_bit;
+    logic                 last_bit;
+
+    clock_gate entry_gate (
+      .clk        (clk),
+      .enable     (s_tready && write_ptr == 1'(e)),
+      .reset      (rst),
+      .scan_enable(scan_enable),
+      .gated_clk  (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      data <= s_tdata;
+      keep <= {s_tkeep[24], s_tkeep[16], s_tkeep[8], s_tkeep[0]};
+      config_bit <= port_config;
+      last_bit <= port_last;
     end
+
+    assign entry_data[e] = data;
+    assign entry_keep[e] = keep;
+    assign entry_config[e] = config_bit;
+    assign entry_last[e] = last_bit;
   end
 
   // track the entries and the job

@@ -60,3 +60,51 @@ The area script saves buffers but maps the logic into more cells, so it moves th
 the limit. The excess is in the RTL (the lane readers with their return paths and the collector's
 input buffers, doc/design_review.rst, D6), and the flow keeps the speed script. The area run was
 synthesis only; nothing after it was built.
+
+Size
+----
+
+``make signoff`` at ``dd16e8c`` left the top open on size alone: 60,221 logic cells against
+51,000. A breakdown of that netlist by RTL unit, in scratch runs of the same synthesis with ABC
+run once per unit (60,775 cells in all, 0.9% above the flat run), put 14,813 cells in the sixteen
+lane readers, 13,778 in the collector, 11,192 in the window, 7,593 in the split search, 5,345 in
+the two stream inputs and 2,056 in the fabric stages. Two mapping effects ran through all of
+them. Every flop with a load enable became a hold multiplexer and an inverter, about 2.4 cells a
+bit, and the flow's flops (DFFHQN) have only an inverted output, which cost about 9,000
+inverters. The largest single structure was the collector's head read, an 8-way multiplexer of
+each buffer's entries on a binary pointer (about 5,000 cells).
+
+The RTL change keeps every port and every cycle of the engine:
+
+* clock gates on register groups that load on one event: the stream inputs' two skid entries
+  (loaded on every ready cycle), the split search's sixteen boundaries and two FIFO entries, and
+  each lane reader's next slot, current slot and fetch pointer (70 gates in all);
+* the collector's head read as an AND-OR under a one-hot copy of the read pointer, with an
+  assertion that the copy follows the pointer;
+* each lane reader's output word and the split search's neighbour read as AND-ORs of one-hot
+  selects;
+* the second fabric stage held inverted, so each ``fab_out_data`` port is driven straight from
+  its flop.
+
+Scratch synthesis runs of each change alone saved about 3,800 cells (collector), 2,500 (stream
+inputs), 2,100 (lane reader gates), 1,300 (split search gates), 1,100 (fabric), 550 and 450 (the
+two AND-OR reads). Together, in the flow:
+
+================================ ============== ==============
+Figure                           ``dd16e8c``    Size change
+================================ ============== ==============
+standard cells                   67,228         55,359
+logic cells (size check)         60,221         49,309
+buffers and ties                 7,007          6,050
+inverters                        9,224          6,360
+flops                            13,522         13,597
+clock gates (ICGx1)              68             138
+standard-cell area (um2)         8,892.8        8,064.1
+================================ ============== ==============
+
+Of the 75 added flops, 32 are the collector's one-hot read pointers. Most of the others are
+lane reader registers with the same input and load in every reader (the descriptor's tag and cut
+flag), which synthesis had shared between readers and keeps apart once each reader clocks them
+through its own gate. The top-level bench passes all its runs with the workload at 215.1 cycles per 1,024 steps, as before,
+and the unit benches of the stream input, split search, distributor, collector, window and fabric
+stages pass.

@@ -52,6 +52,7 @@ module split_search_tb;
   split_search dut (
     .clk(clk),
     .rst(rst),
+    .scan_enable(1'b0),
     .job_release(job_release),
     .a_written(a_written),
     .a_ended(a_ended),
