@@ -68,6 +68,42 @@ proc instance_slacks {inst} {
   return [list $setup $hold]
 }
 
+# Swap an instance to the fastest flavour that improves its setup slack and keeps its hold
+proc swap_flavour {name inst flavours hold_margin} {
+  set dbmaster0 [[sta::sta_to_db_inst $inst] getMaster]
+  set master [$dbmaster0 getName]
+  if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} $master -> base flavour]} {
+    return 0
+  }
+  lassign [instance_slacks $inst] setup0 hold0
+  set best $master
+  set best_setup $setup0
+  foreach next [lrange $flavours [expr {[lsearch $flavours $flavour] + 1}] end] {
+    set candidate $base$next
+    set dbmaster [[ord::get_db] findMaster $candidate]
+    if {$dbmaster eq "NULL" || [get_lib_cells -quiet */$candidate] eq ""} continue
+    if {[master_footprint $dbmaster] ne [master_footprint $dbmaster0]} {
+      error "eco: $candidate differs from $master in size or pins"
+    }
+    if {![replace_cell $inst $candidate]} {
+      error "eco: $name was not swapped to $candidate"
+    }
+    lassign [instance_slacks $inst] setup hold
+    if {$setup > $best_setup && $hold >= min($hold0, $hold_margin)} {
+      set best $candidate
+      set best_setup $setup
+    }
+  }
+  if {![replace_cell $inst $best]} {
+    error "eco: $name was not swapped back to $best"
+  }
+  if {$best eq $master} {
+    return 0
+  }
+  puts [format "eco: %s %s to %s, setup %.1f ps to %.1f ps" $name $master $best $setup0 $best_setup]
+  return 1
+}
+
 # Registers: the resizer's moves leave them as they are, and the worst outputs start on scan
 # flops of drive 1 whose output wires the route made longer than the estimate. Each register
 # that starts a path below the setup margin at SS takes the fastest flavour that improves its
@@ -96,38 +132,42 @@ foreach path [find_timing_paths -path_delay max -sort_by_slack -group_path_count
   }
 }
 dict for {name inst} $registers {
-  set dbinst [sta::sta_to_db_inst $inst]
-  set dbmaster0 [$dbinst getMaster]
-  set master [$dbmaster0 getName]
-  if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} $master -> base flavour]} continue
-  lassign [instance_slacks $inst] setup0 hold0
-  set best $master
-  set best_setup $setup0
-  foreach next [lrange $flavours [expr {[lsearch $flavours $flavour] + 1}] end] {
-    set candidate $base$next
-    set dbmaster [[ord::get_db] findMaster $candidate]
-    if {$dbmaster eq "NULL" || [get_lib_cells -quiet */$candidate] eq ""} continue
-    if {[master_footprint $dbmaster] ne [master_footprint $dbmaster0]} {
-      error "eco: $candidate differs from $master in size or pins"
-    }
-    if {![replace_cell $inst $candidate]} {
-      error "eco: $name was not swapped to $candidate"
-    }
-    lassign [instance_slacks $inst] setup hold
-    if {$setup > $best_setup && $hold >= min($hold0, $eco_hold_margin)} {
-      set best $candidate
-      set best_setup $setup
-    }
-  }
-  if {![replace_cell $inst $best]} {
-    error "eco: $name was not swapped back to $best"
-  }
-  if {$best ne $master} {
+  if {[swap_flavour $name $inst $flavours $eco_hold_margin]} {
     incr register_swaps
-    puts [format "eco: %s %s to %s, setup %.1f ps to %.1f ps" $name $master $best $setup0 $best_setup]
   }
 }
 puts "eco: [dict size $registers] registers start paths below $eco_setup_margin ps, $register_swaps swapped"
+report_corners eco_registers
+
+# Cells on the paths that stay below the margin, worst paths first
+# Each swap retimes the design, so a round takes the cells of the worst paths only.
+set eco_cells_per_round 40
+set eco_cell_rounds 3
+set cell_swaps 0
+for {set round 1} {$round <= $eco_cell_rounds} {incr round} {
+  set cells {}
+  foreach path [find_timing_paths -path_delay max -sort_by_slack -group_path_count 100 \
+                  -endpoint_path_count 1 -slack_max $eco_setup_margin] {
+    foreach point [get_property $path points] {
+      set cell [get_cells -quiet -of_objects [get_property $point pin]]
+      if {[llength $cell] != 1} continue
+      set master [[[sta::sta_to_db_inst $cell] getMaster] getName]
+      if {[regexp {^(SDF|DFF|ICG)} $master] || ![regexp {_ASAP7_75t_(R|L)$} $master]} continue
+      if {[dict size $cells] < $eco_cells_per_round} {
+        dict set cells [get_full_name $cell] $cell
+      }
+    }
+  }
+  set swapped 0
+  dict for {name inst} $cells {
+    if {[swap_flavour $name $inst $flavours $eco_hold_margin]} {
+      incr swapped
+    }
+  }
+  puts "eco: round $round, [dict size $cells] cells on paths below $eco_setup_margin ps, $swapped swapped"
+  incr cell_swaps $swapped
+  if {$swapped == 0} break
+}
 report_corners eco_repaired
 
 # Every changed cell keeps its footprint and pins, so the routed wires stay
