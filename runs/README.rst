@@ -45,6 +45,15 @@ detailed routing.
      -
      -
      - 67,307 cells (61,815 logic; 60,221 with the speed script)
+   * - ``top_synth`` (size change in the RTL, ``9e19939``)
+     - top
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 55,359 cells (49,309 logic), 13,597 flops, 138 clock gates
    * - ``top_early_grt``
      - top
      - global route of an untimed placement
@@ -389,3 +398,21 @@ detailed routing.
      - 0
      - top drc passes; lvs passes; ir passes; slew 317.4 ps, no pin over
      - 85,470 top cells, 169,706 placed in all; 278.6 mW
+   * - ``top_size`` (the RTL change for size, through the flow of ``1e14cbc``)
+     - top
+     - placement, global route, detailed route, ECO, final
+     - +18.4 ps final (-0.5 ps at the global route, +10.8 ps routed)
+     - 0
+     - +5.6 ps FF
+     - 0
+     - 0 after 10 iterations (2 h 21 min)
+     - 59,056 placed top cells, 76,267 at the global route (1,182 hold buffers); 10 cells swapped by the ECO
+   * - ``top_size`` (``make signoff`` at ``1e14cbc``, clean clone, one command)
+     - both
+     - cluster SIGNOFF PASS; top SIGNOFF OPEN (drc, tool row); own checks, flat timing passes
+     - +18.4 ps SS on registers, +34.7 ps on outputs; flat +17.8 ps
+     - 0; flat 0
+     - +5.6 ps FF; flat +4.0 ps FF
+     - 0
+     - top drc: 52 M4.W.3 on a nested lane memory (tool row); lvs passes; ir passes; slew 312.3 ps
+     - 76,267 top cells, 160,503 placed in all; 271.7 mW; size 49,309 cells

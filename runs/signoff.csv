@@ -13,16 +13,16 @@ join_cluster,synth_cells,18247
 join_cluster,timed_endpoints,21431
 join_cluster,wire_length_um,133488
 merge_join,bench_steps1024_cycles,215.1
-merge_join,cell_area_um2,12238.9
+merge_join,cell_area_um2,11669.4
 merge_join,core_area_um2,48528.4
 merge_join,die_area_um2,83607
-merge_join,excepted_endpoints,2194
+merge_join,excepted_endpoints,2158
 merge_join,exceptions,7
-merge_join,hold_slack_ns,0.003083
+merge_join,hold_slack_ns,0.005629
 merge_join,max_delays_ns,12.829
 merge_join,period_ns,0.943
-merge_join,power_mw,278.646
-merge_join,setup_slack_ns,0.011963
-merge_join,synth_cells,67228
-merge_join,timed_endpoints,75516
-merge_join,wire_length_um,1.16707e+06
+merge_join,power_mw,271.713
+merge_join,setup_slack_ns,0.018363
+merge_join,synth_cells,55359
+merge_join,timed_endpoints,76353
+merge_join,wire_length_um,1.12631e+06

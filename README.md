@@ -15,70 +15,67 @@ all signal pins on the spine-facing top edge), drawn from its GDS by `scripts/la
 
 **Status: not signed off.** The RTL, the testbench and the reference model are complete and pass.
 The join cluster is routed and streamed to GDS, and `signoff run signoff/join_cluster.toml` gives
-**SIGNOFF PASS** on it (26 checks passed). The top was routed from its repaired placement with a
-global route stage that times its estimate with 10% more wire capacitance (the routed
-extraction's excess on the long nets) and with the clusters' views' 32 ps setup optimism added at
-their clock pins while keeping their hold uncertainty (doc/design_review.rst D10), detail-routed
-with no router violation, then given an ECO of threshold-voltage swaps that keeps every wire (7
-scan flops to SL), and streamed to GDS (runs/top_grt_rc.rst). `make signoff` ran as one command
-on a clean clone of `dd16e8c` in 48 minutes: the cluster gives SIGNOFF PASS, and the top
-**SIGNOFF OPEN** with 27 checks passed and only size open. Setup (+12.0 ps SS), hold (+3.1 ps
-FF), slew, clocks, IR (0.91%), drc, lvs, rtl and equiv pass at the top, and flat timing across
-both levels passes (+7.9 ps SS, +1.4 ps FF). Open, each in `signoff/pending` with its figure and
-cause: the top's size (60,221 cells against 51,000), placed cells (169,706 against about
+**SIGNOFF PASS** on it (26 checks passed). The top was built again after an RTL change for its
+size check (49,309 logic cells against 51,000), routed with no router violation, given an ECO of
+threshold-voltage swaps that keeps every wire, and streamed to GDS (runs/top_size.rst). `make
+signoff` ran as one command on a clean clone of `1e14cbc` in 51 minutes: the cluster gives
+SIGNOFF PASS, and the top **SIGNOFF OPEN** with 27 checks passed and only drc open, on its
+`tool:` row (52 M4.W.3 markers on the pins of a lane memory nested in a cluster, which the top's
+drc leaves empty; signoff is still 1.6d, and `make nested-drc-check` stands in and passes). Size,
+setup (+18.4 ps SS), hold (+5.6 ps FF), slew, clocks, IR (1.18%), lvs, rtl and equiv pass at the
+top, and flat timing across both levels passes (+17.8 ps SS, +4.0 ps FF). Open, each in
+`signoff/pending` with its figure and cause: the drc tool row, placed cells (160,503 against about
 117,000), the cluster's utilization (52.75%) and the lane count that the sizing rule points to;
-`make signoff` ends with targets-check alone failed. The drc row of nested lane memories stays a
-`tool:` row (signoff is still 1.6d). Every figure in the table below is from this run unless the
-row says otherwise.
+`make signoff` ends with targets-check alone failed. Every figure in the table below is from this
+run unless the row says otherwise.
 
 **RTL freeze** is declared at commit `9430690`, with the die then at 336.582 x 224.4 um (248.4 um
 high since the taller corridors, a floorplan change) and the cluster outline at 162.0 x 51.84 um
 (doc/spec.rst, RTL freeze). From here an RTL change needs a
-reason from a report, a review finding or a failing test.
+reason from a report, a review finding or a failing test. One such change followed, at `9e19939`,
+for the size check of `make signoff` at `dd16e8c` (60,221 logic cells against 51,000): clock gates
+on register groups that load on one event, AND-OR reads of one-hot selects and an inverted second
+fabric stage, with every port and cycle kept (runs/top_synth.rst, Size).
 
 ## Targets and results
 
-Figures name the run that made them: **bench** is `signoff run signoff/merge_join.toml --only
-lock,design,bench,coverage,mutants` (top) and the mutants of the cluster's own run, on the bench
-of commit `2072839`; **cluster sign-off** and **top sign-off** are the whole `signoff run
-signoff/join_cluster.toml -j 8 --record` (SIGNOFF PASS) and `signoff run signoff/merge_join.toml
--j 8 --record` (SIGNOFF OPEN) of one `make signoff` on a clean clone of `dd16e8c`
-(runs/top_grt_rc.rst), on the cluster's final database and on the top's final database and GDS
-built by that flow (the global route of `8f798f7`, then the route, ECO and final stages of
-`16ae2b6`);
-**targets**, **scan shift** and **flat
-timing** are `make targets-check`, `make scan-shift` and `make flat-timing` of the same `make
-signoff`, on the same final databases and netlists; the other figures come from the records in
-`runs/`.
+Figures name the run that made them: **bench** is the bench, coverage and mutants checks of the
+top sign-off below, on the bench of commit `2072839`; **cluster sign-off** and **top sign-off** are the whole
+`signoff run signoff/join_cluster.toml -j 8 --record` (SIGNOFF PASS) and `signoff run
+signoff/merge_join.toml -j 8 --record` (SIGNOFF OPEN) of one `make signoff` on a clean clone of
+`1e14cbc` (runs/top_size.rst), on the cluster's final database (unchanged since its sign-off at
+`dd16e8c`) and on the top's final database and GDS built by the flow of `1e14cbc`; **targets**,
+**scan shift** and **flat timing** are `make targets-check`, `make scan-shift` and `make
+flat-timing` of the same `make signoff`, on the same final databases and netlists; the other
+figures come from the records in `runs/`.
 
 | Target | Required | Measured | Run | Status |
 |---|---|---|---|---|
 | Throughput, unique keys | <= 224 cycles per 1,024 steps | 215.1 | bench | met |
-| Function, coverage | bench passes; 90% lines and branches | 11 of 11 runs pass; 100% lines, 100% branches | bench | met |
-| Mutants | 85% of 30, 70% of 20 in control | top 93% (28 of 30), 100% (20 of 20); cluster 100% (30 of 30), 95% (19 of 20) | bench | met; 3 survivors argued in doc/verification.rst |
+| Function, coverage | bench passes; 90% lines and branches | 11 of 11 runs pass; 100% lines, 100% branches | top sign-off | met |
+| Mutants | 85% of 30, 70% of 20 in control | top 90% (27 of 30), 100% (20 of 20); cluster 100% (30 of 30), 95% (19 of 20) | top sign-off, cluster sign-off | met; 4 survivors argued in doc/verification.rst |
 | Join clock, cluster | 0.943 ns at SS, hold at FF | setup +28.7 ps SS, hold +7.7 ps FF, both modes | cluster sign-off | met |
-| Join clock, top | 0.943 ns at SS, hold at FF | setup +12.0 ps SS (fabric output `fab_out_data[447]`; +15.1 ps on registers, `u_search.probe_item_valid` into `u_window.bus[3].select_1[1]`), hold +3.1 ps FF, both modes | top sign-off | met |
-| Clock skew at the ports, top | 47.2 ps clk_join, 50 ps clk_fabric | 36.3 ps and 23.4 ps at SS, no register over at any corner | top sign-off | met |
-| Flat timing across both levels | no negative slack | setup +7.9 ps SS (`u_cluster_0` to `scan_out[4]`), hold +1.4 ps FF (a lane reader into `u_cluster_1`), no negative slack at any corner in either mode | flat timing | met |
+| Join clock, top | 0.943 ns at SS, hold at FF | setup +18.4 ps SS (`u_window.req_q[8]` into `u_window.pick_q[4][2]`; +34.7 ps on outputs), hold +5.6 ps FF, both modes | top sign-off | met |
+| Clock skew at the ports, top | 47.2 ps clk_join, 50 ps clk_fabric | 33.9 ps and 6.8 ps at SS, no register over at any corner | top sign-off | met |
+| Flat timing across both levels | no negative slack | setup +17.8 ps SS (`u_window.bus[0].select_2[5]` into `u_cluster_0`), hold +4.0 ps FF (`scan_in[30]` into `u_cluster_2`), no negative slack at any corner in either mode | flat timing | met |
 | Uncertainty, OCV, port budgets | 30/8 ps, 5%, 380/470/450/500 ps | in both levels' SDC; sdc, constrained, exceptions pass at both levels | cluster sign-off, top sign-off | met |
 | Cluster utilization | 54% | 52.75% routed | targets | open (1.25 points low) |
 | Channel between clusters | <= 12 um | 12.000 um, both rows | targets | met |
-| SLVT share | <= 32% of cells | cluster 0.47%, top 4.32%, whole 2.41% | targets | met |
-| Scan chains | <= 400 flops, every chain flushes | cluster 12 of 341-342; top 84 of 341-379 (48 through the clusters); every chain returned its pattern on both final netlists | targets, scan shift | met |
-| Static IR drop | cluster 0.6%, top 1.8% at virus power | cluster 0.38%; top 0.91% VDD, 0.86% VSS at 278.6 mW | cluster sign-off, top sign-off | met |
-| Placed cells | about 117,000 | 85,470 + 4 x 21,059 = 169,706 | targets | open |
-| Top size | 51,000 logic cells in synthesis | 60,221 (register arrays in flops; 61,815 with ABC's area script, runs/top_synth.rst) | top sign-off | open |
+| SLVT share | <= 32% of cells | cluster 0.47%, top 5.27%, whole 2.75% | targets | met |
+| Scan chains | <= 400 flops, every chain flushes | cluster 12 of 341-342; top 84 of 341-381 (48 through the clusters); every chain returned its pattern on both final netlists | targets, scan shift | met |
+| Static IR drop | cluster 0.6%, top 1.8% at virus power | cluster 0.38%; top 1.18% VDD, 1.16% VSS at 271.7 mW | cluster sign-off, top sign-off | met |
+| Placed cells | about 117,000 | 76,267 + 4 x 21,059 = 160,503 (169,706 before the RTL change for size) | targets | open |
+| Top size | 51,000 logic cells in synthesis | 49,309 (60,221 before the RTL change of `9e19939`, runs/top_synth.rst) | top sign-off | met |
 | SRAM macros | 25 | 8 + 1 at the top, 4 x 4 in the clusters | targets | met |
-| DRC, LVS | clean | cluster 0 markers, LVS clean; top: router 0 violations, LVS passes (7 of 7), drc passes on 170 of 850 windows; an earlier run's windows held 52 M4.W.3 markers on a lane memory nested in a cluster, which the top-level drc leaves empty (tool row; `make nested-drc-check` stands in and passes) | cluster sign-off, top sign-off | met at the cluster; top open (tool row) |
-| Netlist against the RTL, top | equal by proof or over random cycles | rtl passes: outputs, macro inputs and 13,909 of 13,911 registers proved, the other 2 with no difference in 64 random runs of 20,000 cycles; equiv passes | top sign-off | met |
-| Slew, top | 320 ps data, 60 ps clock | 317.4 ps at SS (worst), no pin over; clock 30.4 ps TT | top sign-off | met |
+| DRC, LVS | clean | cluster 0 markers, LVS clean; top: router 0 violations, LVS passes (7 of 7), drc on 170 of 850 windows holds 52 M4.W.3 markers, all on a lane memory nested in `u_cluster_2`, which the top-level drc leaves empty (tool row; `make nested-drc-check` stands in and passes, 52 of 52 on the nested macro's pins) | cluster sign-off, top sign-off | met at the cluster; top open (tool row) |
+| Netlist against the RTL, top | equal by proof or over random cycles | rtl passes: outputs, macro inputs and all 13,833 registers proved; equiv passes | top sign-off | met |
+| Slew, top | 320 ps data, 60 ps clock | 312.3 ps at SS (worst), no pin over; clock 42.1 ps TT | top sign-off | met |
 
 ![Routed top, M2 to M7](runs/top_route_vt_eco.png)
 
 *The routed top (336.582 x 248.4 um) drawn from its GDS by `scripts/layout_picture.py`: the four
 clusters north and south, the spine between them with M6 (violet) and M7 (grey) over it; final
-database signed off at commit `dd16e8c` (global route of `8f798f7`, route, ECO of flavour swaps
-and final stages of `16ae2b6`).*
+database signed off at commit `1e14cbc` (runs/top_size.rst).*
 
 ## Building and testing
 
@@ -120,9 +117,12 @@ top's sign-off beside the own checks (runs/top_grid_signoff.rst); the top's sign
 and the targets check failed on the misses then listed in `signoff/pending`. At `cb62e08`
 `make signoff` ran as one command on a clean clone in 52 minutes and ended with flat timing and
 the targets check failed, the top SIGNOFF OPEN (runs/top_eco.rst). At `627e36d` it ran the same
-way in 61 minutes, with the same two steps failed and the top open on size alone, and at
-`dd16e8c` in 48 minutes with targets-check alone failed (runs/top_grt_rc.rst). The top's final database comes from the ECO stage by default, which only
-swaps threshold-voltage flavours on the routed database, so every wire stays; `make top-final
+way in 61 minutes, with the same two steps failed and the top open on size alone, at
+`dd16e8c` in 48 minutes with targets-check alone failed (runs/top_grt_rc.rst), and at `1e14cbc`,
+after the RTL change for size, in 51 minutes with targets-check alone failed and the top open on
+its drc tool row alone (runs/top_size.rst). The top's final database comes from the ECO stage by default, which only
+swaps threshold-voltage flavours on the routed database (the registers that start paths below its
+margin, then the cells of the paths still below it), so every wire stays; `make top-final
 TOP_FINAL_FROM=route` builds it from the routed database as it is. An earlier ECO that added
 cells and routed again stopped on DRT-1231 and then ended with 4,363 violations (runs/top_eco.rst). `make
 top-pin-check` checks the placed top's pins against the straps and each other before the route.
