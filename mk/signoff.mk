@@ -27,3 +27,17 @@ signoff:
 .PHONY: signoff-self-tests
 signoff-self-tests: scan-shift-self-test flat-timing-self-test targets-self-test nested-drc-self-test
 	@echo "signoff-self-tests: every own check failed on its bad inputs"
+
+# Draw the static drop maps of sign-off's ir runs, red at each level's limit
+SIGNOFF_OUT ?= build/signoff
+IR_MAP_OUT ?= runs
+ir_limit = $(shell sed -n 's/^ir_drop_pct *= *//p' signoff/$(1).limits.toml)
+
+.PHONY: ir-maps
+ir-maps:
+	$(PYTHON) scripts/ir_map.py --vdd $(SIGNOFF_OUT)/join_cluster/ir/VDD.voltage.csv \
+	  --vss $(SIGNOFF_OUT)/join_cluster/ir/VSS.voltage.csv --budget $(call ir_limit,join_cluster) \
+	  --floorplan $(CLUSTER_BUILD)/reports/floorplan.txt --pixels 6 --png $(IR_MAP_OUT)/join_cluster_ir.png
+	$(PYTHON) scripts/ir_map.py --vdd $(SIGNOFF_OUT)/merge_join/ir/VDD.voltage.csv \
+	  --vss $(SIGNOFF_OUT)/merge_join/ir/VSS.voltage.csv --budget $(call ir_limit,merge_join) \
+	  --floorplan $(TOP_BUILD)/reports/floorplan.txt --pixels 2 --png $(IR_MAP_OUT)/merge_join_ir.png

@@ -65,7 +65,9 @@ stream pins. With the cluster's pins in segments its worst points are the carry 
     ir: VSS worst drop 9.17 mV, 1.31% of 0.70 V, budget 1.8%
 
 ``top_early_ir.png`` shows the worst drop of either net in 2 um bins over the cells and macro pins,
-from blue (none) to red (1.8% and more).
+from blue (none) to red (1.8% and more). The script that drew it was not kept in the repository.
+``scripts/ir_map.py`` (``make ir-maps``) now draws the same kind of map from the voltage files of
+sign-off's ``ir`` runs, and it can read this stage's ``reports/ir_VDD.csv`` and ``ir_VSS.csv`` too.
 
 Open points
 -----------
