@@ -304,7 +304,8 @@ Levels and sign-off
      - ``u_cluster_0`` to ``u_cluster_3``
 
 The limits files hold the specification's limits and are not edited in this repository. What is
-not met yet is listed in ``signoff/pending`` and ``tb/pending``.
+not met yet is listed in ``signoff/pending``, the one list of open items that ``signoff run``
+accepts. The mutants that the benches let survive are listed in doc/verification.rst, Mutants.
 
 RTL freeze
 ----------

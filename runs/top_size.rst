@@ -91,3 +91,27 @@ The final database times +18.4 ps SS, TNS 0, and +5.6 ps FF hold, with 8,512 SLV
   chains 341 to 381 flops).
 
 ``make signoff`` ended with targets-check alone failed, as at ``dd16e8c``.
+
+
+Static drop maps
+----------------
+
+``make ir-maps`` draws the voltage files that sign-off's ``ir`` runs of this ``make signoff``
+left in ``build/signoff``, with the worst drop of VDD or VSS in each 2 um bin, from blue (none)
+to red (the level's limit, 1.8% at the top and 0.6% in the cluster). At the top the clusters are
+abstracts, so only their supply pins carry nodes and they show white:
+
+.. code-block:: text
+
+   ir_map: VDD 217102 nodes, worst drop 8.27 mV (1.18% of 0.70 V) at (332.5, 176.0) um
+   ir_map: VSS 217102 nodes, worst drop 8.10 mV (1.16% of 0.70 V) at (332.5, 176.3) um
+   ir_map: VDD 50204 nodes, worst drop 1.98 mV (0.28% of 0.70 V) at (11.3, 32.1) um
+   ir_map: VSS 50204 nodes, worst drop 2.64 mV (0.38% of 0.70 V) at (11.3, 32.4) um
+
+.. image:: merge_join_ir.png
+
+.. image:: join_cluster_ir.png
+
+The top's worst point is at its east edge, in the strip east of the B banks that holds fabric
+stage 2, 28 um east of the last column of bump sources (x = 304.2 um). The cluster's is at its
+west end, 11.3 um from the edge.
