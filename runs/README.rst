@@ -416,3 +416,30 @@ detailed routing.
      - 0
      - top drc: 52 M4.W.3 on a nested lane memory (tool row); lvs passes; ir passes; slew 312.3 ps
      - 76,267 top cells, 160,503 placed in all; 271.7 mW; size 49,309 cells
+   * - ``join_cluster_outline`` run 1 (outline of 159.84 um, flow otherwise unchanged)
+     - cluster
+     - floorplan to detailed route, ECO stopped on its router's violations
+     - +9.0 ps at the global route; -3.3 ps routed
+     - -3.3 ps routed
+     - +8.0 ps FF at the global route (158 hold buffers); +4.5 ps routed
+     - 0
+     - route 0 after 7 iterations; ECO route stopped with DRT-1231, then 181 left
+     - 68 hold buffers added by the ECO
+   * - ``join_cluster_outline`` run 2 (15 ps of setup and hold kept before routing)
+     - cluster
+     - floorplan to detailed route, ECO stopped with no cell changed
+     - +21.8 ps at the global route; +24.6 ps routed
+     - 0
+     - +13.2 ps FF at the global route (1,348 hold buffers); +9.1 ps routed
+     - 0
+     - route 0 after 7 iterations; ECO route stopped with DRT-1231
+     - 0 cells added by the ECO
+   * - ``join_cluster_outline`` run 3 (ECO keeps a routed database that meets its margin, ``d023503``)
+     - cluster
+     - ECO, final database, views, GDS
+     - +24.6 ps final
+     - 0
+     - +9.1 ps FF final
+     - 0
+     - route 0 after 7 iterations (14 min 32 s on 12 threads, 11.1 GB)
+     - 22,072 placed cells, 3,181.5 um2 of cells; utilization 54.41% of 7,983.8 um2

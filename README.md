@@ -27,7 +27,9 @@ top, and flat timing across both levels passes (+17.8 ps SS, +4.0 ps FF). Open, 
 `signoff/pending` with its figure and cause: the drc tool row, placed cells (160,503 against about
 117,000), the cluster's utilization (52.75%) and the lane count that the sizing rule points to;
 `make signoff` ends with targets-check alone failed. Every figure in the table below is from this
-run unless the row says otherwise.
+run unless the row says otherwise. A cluster outline sized from the measured growth (159.84 x
+51.84 um, `d023503`) routes at 54.41% and passed the cluster's sign-off checks, but its top was
+not yet signed off, so the flow was taken back to 162.0 um (runs/join_cluster_outline.rst).
 
 **RTL freeze** is declared at commit `9430690`, with the die then at 336.582 x 224.4 um (248.4 um
 high since the taller corridors, a floorplan change) and the cluster outline at 162.0 x 51.84 um
@@ -59,7 +61,7 @@ figures come from the records in `runs/`.
 | Clock skew at the ports, top | 47.2 ps clk_join, 50 ps clk_fabric | 33.9 ps and 6.8 ps at SS, no register over at any corner | top sign-off | met |
 | Flat timing across both levels | no negative slack | setup +17.8 ps SS (`u_window.bus[0].select_2[5]` into `u_cluster_0`), hold +4.0 ps FF (`scan_in[30]` into `u_cluster_2`), no negative slack at any corner in either mode | flat timing | met |
 | Uncertainty, OCV, port budgets | 30/8 ps, 5%, 380/470/450/500 ps | in both levels' SDC; sdc, constrained, exceptions pass at both levels | cluster sign-off, top sign-off | met |
-| Cluster utilization | 54% | 52.75% routed | targets | open (1.25 points low) |
+| Cluster utilization | 54% | 52.75% routed; 54.41% with the 159.84 um outline of `d023503`, taken back out until its top is signed off (runs/join_cluster_outline.rst) | targets | open (1.25 points low) |
 | Channel between clusters | <= 12 um | 12.000 um, both rows | targets | met |
 | SLVT share | <= 32% of cells | cluster 0.47%, top 5.27%, whole 2.75% | targets | met |
 | Scan chains | <= 400 flops, every chain flushes | cluster 12 of 341-342; top 84 of 341-381 (48 through the clusters); every chain returned its pattern on both final netlists | targets, scan shift | met |
