@@ -443,3 +443,21 @@ detailed routing.
      - 0
      - route 0 after 7 iterations (14 min 32 s on 12 threads, 11.1 GB)
      - 22,072 placed cells, 3,181.5 um2 of cells; utilization 54.41% of 7,983.8 um2
+   * - ``join_cluster_outline`` (cluster sign-off on a clean clone of ``d023503``)
+     - cluster
+     - ``signoff run`` -j 2 under a 5 GB cap, then ``--only routing`` without it
+     - +24.6 ps SS
+     - 0
+     - +9.2 ps FF
+     - 0
+     - 25 checks passed, routing killed by the cap; routing 6 of 6 in its own run
+     - 40.7 mW; core 7,983.8 um2
+   * - ``join_cluster_outline`` (top on the 159.84 um cluster, flow of ``d023503``)
+     - top
+     - floorplan to GDS
+     - +15.3 ps final (+3.5 ps at the global route)
+     - 0
+     - +2.2 ps FF final (+10.4 ps at the global route)
+     - 0
+     - 0 after 9 iterations (2 h 53 min, 39.5 GB)
+     - 76,239 top cells, 164,527 placed in all; die 332.262 x 248.4 um; no ECO swap

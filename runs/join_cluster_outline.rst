@@ -127,6 +127,31 @@ M6 columns fit the gcells at both origins. The global route:
    Total          7432158       1926399           25.92%             0 /  0 /  0
 
 against -0.5 ps SS and +9.9 ps FF with 76,267 cells on the wider die (runs/top_size.rst). Its
-detailed route gave 38,702 violations after iteration 0 (38 min, while a scratch CI run of the
-cluster shared the machine) and 8,813 after iteration 1 (56 min), against 39,406 and 9,298 on
-the wider die.
+detailed route ended with no violation after 9 iterations (38,702, 8,813, 7,580, 418, 20, 7, 6
+and 6 after iterations 0 to 7; 39,406, 9,298, 7,813 and 411 after the first four on the wider
+die), in 2 h 53 min at 39.5 GB peak, with 1,116,909 um of wire and 973,409 vias (1,126,312 um
+and 975,443 vias on the wider die). It took longer than the wider die's 2 h 21 min, partly
+because a scratch CI run and the cluster's sign-off shared the machine.
+
+The extraction timed +15.3 ps SS and +2.2 ps hold at FF, so the ECO swapped no cell, and the
+final database times the same. ``make targets-check`` on it and this cluster:
+
+.. code-block:: text
+
+   check_targets: cluster_utilization  PASS  54.41% (cells 3181.5 + taps 38.9 + macros 1123.6 um2 over core 7983.8 um2; cells and taps over the core outside the macros 46.9%), limit 54% +- 1
+   check_targets: channels             PASS  4 clusters, 2 channels, widest 12.000 um
+   check_targets: slvt_whole           PASS  2.72% (4483 of 164527 cells), limit 32%
+   check_targets: placed_cells         FAIL  164527 (76239 + 4 x 22072), 1.406 of 117000, limit +- 5%
+   check_targets: macros               PASS  25 (1 fakeram7_128x64 + 8 fakeram_256x128 at the top, 4 x (4 fakeregfile_128x64))
+
+The other targets (SLVT by level, both levels' chains) pass as on the wider die.
+
+.. image:: join_cluster_outline_top.png
+
+``join_cluster_outline_top.png`` is this top's GDS drawn by ``scripts/layout_picture.py``
+(332.262 x 248.4 um, M2 to M7), the clusters north and south and the spine between them.
+
+With the top's memory free, ``signoff run signoff/join_cluster.toml --only routing -j 4`` (its
+own ``--out``) passed the routing check that the cap had killed: ``PASS  routing      6 of 6
+items passed, 118 s``. The cluster's sign-off is thus in two runs, not one, and has no single
+SIGNOFF PASS verdict at this outline yet.
