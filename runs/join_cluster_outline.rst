@@ -155,3 +155,23 @@ With the top's memory free, ``signoff run signoff/join_cluster.toml --only routi
 own ``--out``) passed the routing check that the cap had killed: ``PASS  routing      6 of 6
 items passed, 118 s``. The cluster's sign-off is thus in two runs, not one, and has no single
 SIGNOFF PASS verdict at this outline yet.
+
+Sign-off of that top
+--------------------
+
+``make top-signoff THREADS=8 SIGNOFF_FLAGS=--record`` and ``make flat-timing THREADS=4
+FLAT_JOBS=2`` ran side by side on the clean clone of ``d023503``. Both find one hold miss at FF
+that the flow's own final report (+2.2 ps FF) did not show, from a scan input into a lane
+reader's scan flop; the difference between the two was not traced:
+
+.. code-block:: text
+
+   FAIL  slack        34 of 36 items passed, 468 s
+           fail hold/func/FF: -0.001154 ns (at least 0), scan_in[77] to u_distributor.lane[11].reader.second[50]$_DFF_P_/SI; 1 of 43135 endpoints miss, by 0.001154 ns in all
+           fail hold/shift/FF: -0.001154 ns (at least 0), scan_in[77] to u_distributor.lane[11].reader.second[50]$_DFF_P_/SI; 1 of 30054 endpoints miss, by 0.001154 ns in all
+
+   func    fast     hold       -1.1  scan_in[77] to u_distributor.lane[11].reader.second[50]$_DFF_P_/SI
+
+Flat timing otherwise reads +14.1 ps SS setup (a cluster register to ``scan_out[9]``) and +3.0
+ps SS hold. This top therefore needs a hold fix on that scan input before it can replace the
+signed-off one; the ECO's flavour swaps repair setup only.
