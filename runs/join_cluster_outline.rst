@@ -175,3 +175,16 @@ reader's scan flop; the difference between the two was not traced:
 Flat timing otherwise reads +14.1 ps SS setup (a cluster register to ``scan_out[9]``) and +3.0
 ps SS hold. This top therefore needs a hold fix on that scan input before it can replace the
 signed-off one; the ECO's flavour swaps repair setup only.
+
+The top's ``signoff run`` was stopped after 40 min, before its drc, rtl and mutants checks had
+reported. By then 21 checks had passed (size, placement, design, structure, grid, equiv,
+crossings, parasitics, corners, bench, coverage, lvs, macros, power, routing, gatesim, ir,
+exceptions, clocks, constrained and sdc) and two had failed: slack, above, and electrical, on
+the slew of a lane reader's clock gate enable:
+
+.. code-block:: text
+
+   FAIL  electrical   11 of 13 items passed, 460 s
+           fail slew/func/SS: 5 pins over; worst u_distributor.lane[7].reader.second_gate.icg_copy_226/ENA 0.3273 ns (at most 0.32), u_distributor.lane[7].reader.second_gate.icg/ENA 0.3272 ns (at most 0.32)
+
+drc, rtl and mutants were not judged on this top.

@@ -30,7 +30,7 @@ top, and flat timing across both levels passes (+17.8 ps SS, +4.0 ps FF). Open, 
 run unless the row says otherwise. A cluster outline sized from the measured growth (159.84 x
 51.84 um, `d023503`) routes at 54.41% and passed every check of the cluster's sign-off, in two
 runs. The top routed on it with no violation, but that top misses hold by 1.2 ps at FF on one
-scan input, so the flow was taken back to 162.0 um (runs/join_cluster_outline.rst).
+scan input and the slew limit on five clock gate enables, so the flow was taken back to 162.0 um (runs/join_cluster_outline.rst).
 
 **RTL freeze** is declared at commit `9430690`, with the die then at 336.582 x 224.4 um (248.4 um
 high since the taller corridors, a floorplan change) and the cluster outline at 162.0 x 51.84 um
