@@ -8,10 +8,10 @@ SHELL := /bin/bash
 FLOW_HOME ?= /opt/orfs/flow
 THREADS ?= 4
 # Thread counts of each level's OpenROAD stages. The count is part of a stage's command, so a stage
-# run with another count is redone with its whole chain: the cluster's records are built with 4
-# threads and the top's with 12 (8 before; its detailed route took 2 h 22 min at 8), and these
-# defaults keep them.
-CLUSTER_THREADS ?= 4
+# run with another count is redone with its whole chain: both levels' records are built with 12
+# threads (the cluster's with 4 before its outline change, the top's with 8 before its detailed
+# route of 2 h 22 min), and these defaults keep them.
+CLUSTER_THREADS ?= 12
 TOP_THREADS ?= 12
 CLUSTER_OPENROAD := openroad -exit -no_init -threads $(CLUSTER_THREADS)
 TOP_OPENROAD := openroad -exit -no_init -threads $(TOP_THREADS)

@@ -170,11 +170,13 @@ with their ports facing the spine. The north copies are mirrored about the x axi
      - Derivation
    * - cluster outline
      - 174 x 60 um
-     - 162.0 x 51.84 um
-     - (2,493.3 um\ :sup:`2` synthesized + 298.4 um\ :sup:`2` of scan flops) x 1.16 for taps,
+     - 159.84 x 51.84 um
+     - (2,493.3 um\ :sup:`2` synthesized + 298.4 um\ :sup:`2` of scan flops) x 1.14 for taps,
        tree, repair and hold buffers, plus four 281 um\ :sup:`2` macros, at 54% utilization,
-       gives 8,078 um\ :sup:`2` of core; the height is a multiple of 8.64 um (rows and the M4 and
-       M6 pitches), so a mirrored copy stays on track
+       gives 7,974 um\ :sup:`2` of core. The first outline allowed 1.16, and the routed cluster
+       grew by 1.127 and landed at 52.75%; 1.14 is that growth with room for the hold buffers
+       that the last repair before routing adds to keep the ECO empty. The height is a multiple
+       of 8.64 um (rows and the M4 and M6 pitches), so a mirrored copy stays on track
    * - spine height
      - 120 um
      - 144 um
@@ -186,8 +188,8 @@ with their ports facing the spine. The north copies are mirrored about the x axi
        70% of the tracks
    * - die
      - 360 x 240 um
-     - 336.6 x 248.4 um
-     - 2 x 162.0 + 12 wide, 2 x 51.84 + 144 high, plus the edge margins
+     - 332.3 x 248.4 um
+     - 2 x 159.84 + 12 wide, 2 x 51.84 + 144 high, plus the edge margins
 
 The top crosses the clusters on M7 only, which is vertical, so all east-west wiring stays in the
 spine. Over a bank only M5 to M7 are free, so the corridors carry the fabric bus, the east-west
@@ -320,9 +322,9 @@ commit that makes it names the reason. The outline at the freeze:
    * - Figure
      - Value
    * - die (``merge_join``)
-     - 336.582 x 248.4 um (224.4 um high at the freeze; see below)
+     - 332.262 x 248.4 um (336.582 x 224.4 um at the freeze; see below)
    * - cluster outline (``join_cluster``)
-     - 162.0 x 51.84 um
+     - 159.84 x 51.84 um (162.0 x 51.84 um at the freeze; see below)
    * - channel between the clusters of a row
      - 12.000 um
    * - spine between the cluster rows
@@ -332,6 +334,11 @@ After the freeze the corridors above and below the bank row were made 30 um high
 um, which made the spine 144 um and the die 248.4 um high. This is a floorplan change with no RTL
 change; its reason is the first detailed route of the top, which failed in the corridors beside
 the inner banks (runs/top_detail_route.rst).
+
+The cluster outline was then narrowed from 162.0 to 159.84 um, which made the die 332.262 um
+wide, again a floorplan change with no RTL change. Its reason is the targets check of
+``make signoff`` at ``1e14cbc``, which read the routed cluster at 52.75% against 54%
+(runs/join_cluster_outline.rst).
 
 The top's synthesized size called for an RTL change after the freeze. The size check of
 ``make signoff`` at ``dd16e8c`` counted 60,221 logic cells against the 51,000 that it allows

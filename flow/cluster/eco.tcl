@@ -12,6 +12,18 @@ foreach corner {slow fast} {
 }
 report_corners eco_before
 
+# A routed cluster that meets the hold margin at both corners stands as routed
+# A second detailed route over its own kept wires has stopped on lane flops' pins without an
+# access point (DRT-1231) with no cell changed, so it is not started.
+set worst_hold [expr {min([sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] min]],
+  [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene fast] min]])}]
+if {$worst_hold >= $hold_margin} {
+  puts [format "eco: hold %.1f ps meets the %g ps margin, so the routed database stands" $worst_hold $hold_margin]
+  check_antennas -report_file $build/reports/eco.antenna.txt
+  save_stage eco
+  exit
+}
+
 # Remember the cells that are there now, so that only new and resized cells move
 set block [ord::get_db_block]
 set before {}
@@ -38,6 +50,7 @@ foreach inst [$block getInsts] {
     lappend changed $inst
   }
 }
+
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED

@@ -19,8 +19,8 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/congestion.repair.rpt
 
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_percent
-repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+repair_timing -setup -setup_margin $route_setup_margin -repair_tns $repair_tns_percent
+repair_timing -hold -hold_margin $route_hold_margin -setup_margin $setup_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/congestion.timing.rpt

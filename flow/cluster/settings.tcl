@@ -2,7 +2,7 @@
 
 # Outline
 set target_utilization 0.54
-set routing_growth 1.16
+set routing_growth 1.14
 set outline_aspect 2.9
 set outline_height_step 8.64
 set outline_width_step 0.432
@@ -72,6 +72,12 @@ set memory_clock_buffer BUFx12_ASAP7_75t_R
 # by which hold inside the cluster reads worse in flat timing at the top.
 set hold_margin 8
 set setup_margin 0
+
+# The last repair before routing leaves room for what routing takes from the global route's
+# estimate (hold at FF 3.5 to 6.5 ps, setup at SS up to 12.3 ps in the routes of the cluster),
+# so that the ECO on the routed database has nothing to add.
+set route_hold_margin 15
+set route_setup_margin 15
 set repair_tns_percent 100
 
 # Routing

@@ -10,11 +10,11 @@ TOP_SIGNOFF := signoff/merge_join.toml
 CLUSTER_LEF ?= $(CLUSTER_BUILD)/views/join_cluster.lef
 CLUSTER_LIB ?= $(CLUSTER_BUILD)/views/join_cluster_slow.lib
 # The top reads a routing copy of the cluster abstract whose M6 obstruction is cut into columns
-# at the gcell boundaries (0.57 um) of the clusters' x origins (0.288 and 174.288 um); the
+# at the gcell boundaries (0.57 um) of the clusters' x origins (0.288 and 172.128 um); the
 # macros and global_route stages stop if the placed clusters don't match (check_cluster_columns).
 CLUSTER_ROUTE_LEF := $(TOP_BUILD)/join_cluster.route.lef
 CLUSTER_GCELL_DBU := 570
-CLUSTER_ORIGINS_DBU := 288,174288
+CLUSTER_ORIGINS_DBU := 288,172128
 TOP_INPUTS := $(TOP_BUILD)/kit.stamp flow/common/open.tcl flow/top/settings.tcl flow/top/query.tcl $(TOP_SDC)
 TOP_ENV := KIT_TCL=$(TOP_BUILD)/kit.tcl BUILD_DIR=$(TOP_BUILD) SDC=$(TOP_SDC) \
 	CLUSTER_LEF=$(CLUSTER_ROUTE_LEF) CLUSTER_LIB=$(CLUSTER_LIB)

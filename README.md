@@ -98,7 +98,7 @@ and scan targets in `scripts/check_floorplan.py`, and `signoff run --early`), an
 
 `make help` lists the flow targets of both levels. Each stage writes its database under `build/`
 and is redone when the content of its inputs or its command changes. The thread count is part of
-the command: the cluster's stages run with `CLUSTER_THREADS` (4) and the top's with `TOP_THREADS`
+the command: the cluster's stages run with `CLUSTER_THREADS` (12) and the top's with `TOP_THREADS`
 (12), the counts that the records were built with, and a stage run with another count is redone
 with its whole chain. `THREADS` (4) sets the synthesis cores and the `signoff run -j` of
 `make signoff`, and `make signoff SIGNOFF_FLAGS=--record` keeps the runs' figures.
