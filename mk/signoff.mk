@@ -25,7 +25,7 @@ signoff:
 
 # Show each own check failing on its bad inputs
 .PHONY: signoff-self-tests
-signoff-self-tests: scan-shift-self-test flat-timing-self-test targets-self-test nested-drc-self-test
+signoff-self-tests: scan-shift-self-test flat-timing-self-test targets-self-test nested-drc-self-test top-eco-self-test
 	@echo "signoff-self-tests: every own check failed on its bad inputs"
 
 # Draw the static drop maps of sign-off's ir runs, red at each level's limit

@@ -5,6 +5,7 @@ source [file join [file dirname [info script]] backend.tcl]
 source [file join [file dirname [info script]] .. common open.tcl]
 source [file join [file dirname [info script]] corners.tcl]
 source [file join [file dirname [info script]] estimate.tcl]
+source [file join [file dirname [info script]] slew_report.tcl]
 
 # An ECO that adds or moves cells must route again, and on the top that route stopped on
 # DRT-1231 at an untouched register and then ended with 4,363 violations (runs/top_eco.rst). A
@@ -169,6 +170,96 @@ for {set round 1} {$round <= $eco_cell_rounds} {incr round} {
   if {$swapped == 0} break
 }
 report_corners eco_repaired
+
+# Slew: the routed wires make some transitions longer than the repair's estimate (on the top of
+# the 159.84 um cluster, an OAI21x1 driving four clock gate enables of a lane reader reached
+# 327.3 ps at SS against the 320 ps limit, runs/join_cluster_outline.rst). The driver of each
+# pin over its limit takes the first faster flavour that brings every pin of its net this far
+# below the limit and keeps its hold, else the fastest that lowers the slew.
+set eco_slew_margin_percent 5
+
+# The pins over their slew limit and each one's limit in ps (parse_slew_report in
+# slew_report.tcl)
+proc slew_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators -digits 4
+  set pins [parse_slew_report [sta::redirect_string_end]]
+  set count [sta::max_slew_violation_count]
+  if {$count != [dict size $pins]} {
+    error "eco: the slew report lists [dict size $pins] pins, the timer counts $count"
+  }
+  return $pins
+}
+
+# The worst slew over a net's pins, retimed
+proc net_slew {net} {
+  sta::arrivals_invalid
+  set worst 0.0
+  foreach pin [get_pins -of_objects $net] {
+    set slew [get_property $pin slew_max]
+    if {$slew > $worst} { set worst $slew }
+  }
+  return $worst
+}
+
+set slew_drivers {}
+set slew_limits {}
+dict for {name limit} [slew_violators] {
+  set pin [get_pins $name]
+  set net [get_nets -of_objects $pin]
+  set drivers [get_pins -of_objects $net -filter "direction == output"]
+  if {[llength $drivers] != 1} {
+    error "eco: the net of $name has [llength $drivers] drivers, not 1"
+  }
+  set driver [get_full_name [get_cells -of_objects $drivers]]
+  dict set slew_drivers $driver $net
+  if {![dict exists $slew_limits $driver] || $limit < [dict get $slew_limits $driver]} {
+    dict set slew_limits $driver $limit
+  }
+}
+set slew_swaps 0
+dict for {name net} $slew_drivers {
+  set inst [get_cells $name]
+  set dbmaster0 [[sta::sta_to_db_inst $inst] getMaster]
+  set master [$dbmaster0 getName]
+  if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} $master -> base flavour]} {
+    puts "eco: slew driver $name ($master) has no faster flavour"
+    continue
+  }
+  lassign [instance_slacks $inst] setup0 hold0
+  set slew0 [net_slew $net]
+  set target [expr {[dict get $slew_limits $name] * (1.0 - $eco_slew_margin_percent / 100.0)}]
+  set best $master
+  set best_slew $slew0
+  foreach next [lrange $flavours [expr {[lsearch $flavours $flavour] + 1}] end] {
+    set candidate $base$next
+    set dbmaster [[ord::get_db] findMaster $candidate]
+    if {$dbmaster eq "NULL" || [get_lib_cells -quiet */$candidate] eq ""} continue
+    if {[master_footprint $dbmaster] ne [master_footprint $dbmaster0]} {
+      error "eco: $candidate differs from $master in size or pins"
+    }
+    if {![replace_cell $inst $candidate]} {
+      error "eco: $name was not swapped to $candidate"
+    }
+    lassign [instance_slacks $inst] setup hold
+    set slew [net_slew $net]
+    if {$hold < min($hold0, $eco_hold_margin) || $slew >= $best_slew} continue
+    set best $candidate
+    set best_slew $slew
+    if {$slew <= $target} break
+  }
+  if {![replace_cell $inst $best]} {
+    error "eco: $name was not swapped back to $best"
+  }
+  if {$best ne $master} {
+    incr slew_swaps
+    puts [format "eco: %s %s to %s, slew %.1f ps to %.1f ps" $name $master $best $slew0 $best_slew]
+  }
+}
+sta::arrivals_invalid
+set slew_left [dict size [slew_violators]]
+puts "eco: [dict size $slew_drivers] drivers of pins over the slew limit, $slew_swaps swapped, $slew_left pins over it left"
+report_corners eco_slew
 
 # Every changed cell keeps its footprint and pins, so the routed wires stay
 set changed 0

@@ -5,9 +5,9 @@ source [file join [file dirname [info script]] backend.tcl]
 source [file join [file dirname [info script]] .. common open.tcl]
 source [file join [file dirname [info script]] corners.tcl]
 
-# The ECO stage's database, or the routed one when make gives TOP_FINAL_FROM=route
-if {$::env(FINAL_FROM) ni {eco route}} {
-  error "final: FINAL_FROM must be eco or route, not $::env(FINAL_FROM)"
+# The hold ECO's database, the setup ECO's or the routed one, as make's TOP_FINAL_FROM gives
+if {$::env(FINAL_FROM) ni {eco_hold eco route}} {
+  error "final: FINAL_FROM must be eco_hold, eco or route, not $::env(FINAL_FROM)"
 }
 open_clocked_stage $::env(FINAL_FROM)
 

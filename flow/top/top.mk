@@ -139,17 +139,32 @@ $(eval $(call top_backend_stage,global_route,repair,flow/top/routing.tcl flow/to
 $(eval $(call top_backend_stage,fill,global_route))
 $(eval $(call top_backend_stage,route,fill,flow/top/routing.tcl))
 $(eval $(call top_backend_stage,extract,route))
-$(eval $(call top_backend_stage,eco,extract,flow/top/estimate.tcl))
+$(eval $(call top_backend_stage,eco,extract,flow/top/estimate.tcl flow/top/slew_report.tcl))
+# Hold at the fast corner alone, then setup, slew and capacitance at the slow corner alone, as
+# sign-off times them (flow/top/corner_alone.tcl); eco_slow writes no database
+$(eval $(call top_backend_stage,eco_hold,eco,flow/top/corner_alone.tcl))
+$(eval $(call top_backend_stage,eco_slow,eco_hold,flow/top/corner_alone.tcl))
 
-# The final database comes from the ECO stage, which swaps threshold-voltage flavours on the
-# routed database and keeps every wire; TOP_FINAL_FROM=route takes the routed one as it is. An
-# earlier ECO that added cells and routed again stopped with DRT-1231 and then ended with 4,363
-# violations (runs/top_eco.rst).
-TOP_FINAL_FROM ?= eco
+# The ECO stages' own checks, each seen to stop on a bad input (flow/top/eco_self_test.tcl)
+.PHONY: top-eco-self-test
+top-eco-self-test: top-eco_hold
+	@for case in hold setup slew; do \
+	  env $(TOP_ENV) CLUSTER_VIEWS=$(CLUSTER_VIEWS) ECO_SELF_TEST_CASE=$$case \
+	    openroad -exit -no_init -threads 4 flow/top/eco_self_test.tcl \
+	    > $(TOP_BUILD)/logs/eco_self_test_$$case.log 2>&1 & \
+	done; status=0; for job in 1 2 3; do wait -n || status=1; done; \
+	grep -h '^eco self-test' $(TOP_BUILD)/logs/eco_self_test_*.log; exit $$status
+
+# The final database comes from the ECO stages, which swap threshold-voltage flavours on the
+# routed database and keep every wire; TOP_FINAL_FROM=eco takes the setup and slew ECO alone, and
+# TOP_FINAL_FROM=route the routed database as it is. An earlier ECO that added cells and routed
+# again stopped with DRT-1231 and then ended with 4,363 violations (runs/top_eco.rst).
+TOP_FINAL_FROM ?= eco_hold
+top_final_after := $(if $(filter eco_hold,$(TOP_FINAL_FROM)),eco_slow,$(TOP_FINAL_FROM))
 .PHONY: top-final
-top-final: top-$(TOP_FINAL_FROM)
+top-final: top-$(top_final_after)
 	@$(STAGE) final $(TOP_BUILD)/final.stamp $(TOP_BUILD)/logs/final.log \
-	  $(TOP_BUILD)/$(TOP_FINAL_FROM).stamp flow/top/final.tcl $(TOP_INPUTS) $(TOP_BACKEND) -- \
+	  $(TOP_BUILD)/$(top_final_after).stamp flow/top/final.tcl $(TOP_INPUTS) $(TOP_BACKEND) -- \
 	  env $(TOP_ENV) CLUSTER_VIEWS=$(CLUSTER_VIEWS) FINAL_FROM=$(TOP_FINAL_FROM) $(TOP_OPENROAD) flow/top/final.tcl
 
 # The sign-off database: the final DEF read back on the cluster's own LEF (flow/top/signoff_db.tcl)

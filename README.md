@@ -123,10 +123,16 @@ the targets check failed, the top SIGNOFF OPEN (runs/top_eco.rst). At `627e36d` 
 way in 61 minutes, with the same two steps failed and the top open on size alone, at
 `dd16e8c` in 48 minutes with targets-check alone failed (runs/top_grt_rc.rst), and at `1e14cbc`,
 after the RTL change for size, in 51 minutes with targets-check alone failed and the top open on
-its drc tool row alone (runs/top_size.rst). The top's final database comes from the ECO stage by default, which only
-swaps threshold-voltage flavours on the routed database (the registers that start paths below its
-margin, then the cells of the paths still below it), so every wire stays; `make top-final
-TOP_FINAL_FROM=route` builds it from the routed database as it is. An earlier ECO that added
+its drc tool row alone (runs/top_size.rst). The top's final database comes from three ECO stages by default, which
+only swap threshold-voltage flavours on the routed database, so every wire stays: `eco` swaps the
+registers that start paths below its setup margin, then the cells of the paths still below it,
+then the drivers of pins over their slew limit; `eco_hold` opens the fast corner alone, as
+sign-off times it (the port budgets' reference register is then sign-off's), and mends hold below
+2 ps by the capturing register, the data path's cells or the capturing clock's buffers; `eco_slow`
+times the result at the slow corner alone and stops on negative setup or a pin over its slew or
+capacitance limit. `make top-eco-self-test` shows those checks stopping on bad inputs. `make
+top-final TOP_FINAL_FROM=eco` takes the first ECO stage alone, `TOP_FINAL_FROM=route` the routed
+database as it is. An earlier ECO that added
 cells and routed again stopped on DRT-1231 and then ended with 4,363 violations (runs/top_eco.rst). `make
 top-pin-check` checks the placed top's pins against the straps and each other before the route.
 
