@@ -69,12 +69,13 @@ would need 160 carry words in a 128-word macro and five record slots on a 256-bi
 three and four are built. A tile is 64 steps a lane, so the tile is 1,024 steps at four lanes.
 ``LANES`` is chosen to bring the placed cell count nearest 117,000.
 
-At four lanes the routed cluster holds 21,059 cells and the placed top 59,056 (with the RTL
-change for the size check, RTL freeze below), so the engine has 4 x 21,059 + 59,056 = 143,292
-cells at placement. Three lanes would scale the cluster to about 3/4 x 21,059 = 15,800 cells and
-remove four of the sixteen lane readers (at most about 1,040 cells each) from the top, giving
-about 4 x 15,800 + 54,900 = 118,100. That estimate is nearer 117,000, so the rule points to three
-lanes. The engine is still built at four, because the split search's order of
+At four lanes the routed cluster holds 22,072 cells and the placed top 59,290 (with the RTL
+change for the size check and the cluster outline of 159.84 um, RTL freeze below), so the engine
+has 4 x 22,072 + 59,290 = 147,578 cells at placement. Three lanes would scale the cluster to
+about 3/4 x 22,072 = 16,550 cells and remove four of the sixteen lane readers (at most about
+1,040 cells each) from the top, giving about 4 x 16,550 + 55,100 = 121,300. That estimate is
+nearer 117,000, so the rule points to three lanes. (On the first outline, 162.0 um, the counts
+were 21,059 and 59,056, and the estimate 118,100 against 143,292.) The engine is still built at four, because the split search's order of
 diagonals, the 16 carry slots and the tile of 1,024 steps are written for sixteen sub-slices, and
 the 25 SRAM macros asked for are the count at four lanes. The change is listed as open in
 ``signoff/pending``.

@@ -461,3 +461,21 @@ detailed routing.
      - 0
      - 0 after 9 iterations (2 h 53 min, 39.5 GB)
      - 76,239 top cells, 164,527 placed in all; die 332.262 x 248.4 um; no ECO swap
+   * - ``top_eco_corners`` (ECO stages timed one corner a session, on the top of ``d023503``)
+     - top
+     - ECO, ``eco_hold``, ``eco_slow``, final, GDS
+     - +15.3 ps SS alone
+     - 0
+     - -1.15 ps FF alone before (``scan_in[77]``), +2.5 ps after
+     - 0
+     - no wire changed; 5 slew misses (327.3 ps) mended by one driver's flavour
+     - 3 cells swapped (OAI21x1 to L, a scan flop to L, a clock buffer to SL)
+   * - ``top_eco_corners`` (``make signoff`` at ``0abc9d6``, clean clone, one command)
+     - both
+     - cluster SIGNOFF PASS; top SIGNOFF OPEN (drc, tool row); own checks, flat timing passes
+     - cluster +24.6 ps; top +15.3 ps SS on registers, +21.3 ps on outputs; flat +14.1 ps
+     - 0; flat 0
+     - cluster +9.2 ps; top +2.8 ps FF; flat +1.4 ps FF
+     - 0
+     - top drc: 52 M4.W.3 on a nested lane memory (tool row); lvs passes; ir 1.45%; slew 309.8 ps
+     - 76,239 top cells, 164,527 placed in all; cluster at 54.41%; 271.9 mW

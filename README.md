@@ -10,31 +10,29 @@ through two flop stages. The specification is in [doc/spec.rst](doc/spec.rst), t
 
 ![Routed join cluster, M2 to M7](doc/images/join_cluster.png)
 
-*The routed join cluster (162.0 x 51.84 um, four lane register files along the bottom edge,
+*The routed join cluster (159.84 x 51.84 um, four lane register files along the bottom edge,
 all signal pins on the spine-facing top edge), drawn from its GDS by `scripts/layout_picture.py`.*
 
 **Status: not signed off.** The RTL, the testbench and the reference model are complete and pass.
-The join cluster is routed and streamed to GDS, and `signoff run signoff/join_cluster.toml` gives
-**SIGNOFF PASS** on it (26 checks passed). The top was built again after an RTL change for its
-size check (49,309 logic cells against 51,000), routed with no router violation, given an ECO of
-threshold-voltage swaps that keeps every wire, and streamed to GDS (runs/top_size.rst). `make
-signoff` ran as one command on a clean clone of `1e14cbc` in 51 minutes: the cluster gives
-SIGNOFF PASS, and the top **SIGNOFF OPEN** with 27 checks passed and only drc open, on its
-`tool:` row (52 M4.W.3 markers on the pins of a lane memory nested in a cluster, which the top's
-drc leaves empty; signoff is still 1.6d, and `make nested-drc-check` stands in and passes). Size,
-setup (+18.4 ps SS), hold (+5.6 ps FF), slew, clocks, IR (1.18%), lvs, rtl and equiv pass at the
-top, and flat timing across both levels passes (+17.8 ps SS, +4.0 ps FF). Open, each in
-`signoff/pending` with its figure and cause: the drc tool row, placed cells (160,503 against about
-117,000), the cluster's utilization (52.75%) and the lane count that the sizing rule points to;
-`make signoff` ends with targets-check alone failed. Every figure in the table below is from this
-run unless the row says otherwise. A cluster outline sized from the measured growth (159.84 x
-51.84 um, `d023503`) routes at 54.41% and passed every check of the cluster's sign-off, in two
-runs. The top routed on it with no violation, but that top misses hold by 1.2 ps at FF on one
-scan input and the slew limit on five clock gate enables, so the flow was taken back to 162.0 um (runs/join_cluster_outline.rst).
+Both levels are routed with no router violation and streamed to GDS, on the cluster outline of
+159.84 x 51.84 um that the measured growth gave (runs/join_cluster_outline.rst). `make signoff`
+ran as one command on a clean clone of `0abc9d6` in 59 minutes (runs/top_eco_corners.rst): the
+cluster gives **SIGNOFF PASS** (27 checks passed), and the top **SIGNOFF OPEN** with 28 checks
+passed and only drc open, on its `tool:` row (52 M4.W.3 markers on the pins of a lane memory
+nested in a cluster, which the top's drc leaves empty; signoff is still 1.6d, and `make
+nested-drc-check` stands in and passes). Size, setup (+15.3 ps SS), hold (+2.8 ps FF), slew,
+clocks, IR (1.45%), lvs, rtl and equiv pass at the top, and flat timing across both levels passes
+(+14.1 ps SS, +1.4 ps FF). The top's ECO stages now time hold at the fast corner alone and setup
+at the slow corner alone, as sign-off does, which found and mended the hold miss and the slew
+misses that the first top on this outline had. Open, each in `signoff/pending` with its figure
+and cause: the drc tool row, placed cells (164,527 against about 117,000) and the lane count that
+the sizing rule points to; `make signoff` ends with targets-check alone failed, on placed cells.
+Every figure in the table below is from this run unless the row says otherwise.
 
 **RTL freeze** is declared at commit `9430690`, with the die then at 336.582 x 224.4 um (248.4 um
 high since the taller corridors, a floorplan change) and the cluster outline at 162.0 x 51.84 um
-(doc/spec.rst, RTL freeze). From here an RTL change needs a
+(159.84 x 51.84 um since the utilization target, again a floorplan change, with the die 332.262 um
+wide; doc/spec.rst, RTL freeze). From here an RTL change needs a
 reason from a report, a review finding or a failing test. One such change followed, at `9e19939`,
 for the size check of `make signoff` at `dd16e8c` (60,221 logic cells against 51,000): clock gates
 on register groups that load on one event, AND-OR reads of one-hot selects and an inverted second
@@ -43,42 +41,44 @@ fabric stage, with every port and cycle kept (runs/top_synth.rst, Size).
 ## Targets and results
 
 Figures name the run that made them: **bench** is the bench, coverage and mutants checks of the
-top sign-off below, on the bench of commit `2072839`; **cluster sign-off** and **top sign-off** are the whole
-`signoff run signoff/join_cluster.toml -j 8 --record` (SIGNOFF PASS) and `signoff run
-signoff/merge_join.toml -j 8 --record` (SIGNOFF OPEN) of one `make signoff` on a clean clone of
-`1e14cbc` (runs/top_size.rst), on the cluster's final database (unchanged since its sign-off at
-`dd16e8c`) and on the top's final database and GDS built by the flow of `1e14cbc`; **targets**,
-**scan shift** and **flat timing** are `make targets-check`, `make scan-shift` and `make
-flat-timing` of the same `make signoff`, on the same final databases and netlists; the other
-figures come from the records in `runs/`.
+top sign-off below, on the bench of commit `2072839`; **cluster sign-off** and **top sign-off**
+are the whole `signoff run signoff/join_cluster.toml -j 8 --record` (SIGNOFF PASS) and `signoff
+run signoff/merge_join.toml -j 8 --record` (SIGNOFF OPEN) of one `make signoff` on a clean clone
+of `0abc9d6` (runs/top_eco_corners.rst), on the cluster's final database built by the flow of
+`d023503` (the cluster's flow on main) and on the top's final database and GDS built by the flow of
+`0abc9d6`; **targets**, **scan shift** and **flat timing** are `make targets-check`, `make
+scan-shift` and `make flat-timing` of the same `make signoff`, on the same final databases and
+netlists; the other figures come from the records in `runs/`.
 
 | Target | Required | Measured | Run | Status |
 |---|---|---|---|---|
 | Throughput, unique keys | <= 224 cycles per 1,024 steps | 215.1 | bench | met |
 | Function, coverage | bench passes; 90% lines and branches | 11 of 11 runs pass; 100% lines, 100% branches | top sign-off | met |
 | Mutants | 85% of 30, 70% of 20 in control | top 90% (27 of 30), 100% (20 of 20); cluster 100% (30 of 30), 95% (19 of 20) | top sign-off, cluster sign-off | met; 4 survivors argued in doc/verification.rst |
-| Join clock, cluster | 0.943 ns at SS, hold at FF | setup +28.7 ps SS, hold +7.7 ps FF, both modes | cluster sign-off | met |
-| Join clock, top | 0.943 ns at SS, hold at FF | setup +18.4 ps SS (`u_window.req_q[8]` into `u_window.pick_q[4][2]`; +34.7 ps on outputs), hold +5.6 ps FF, both modes | top sign-off | met |
-| Clock skew at the ports, top | 47.2 ps clk_join, 50 ps clk_fabric | 33.9 ps and 6.8 ps at SS, no register over at any corner | top sign-off | met |
-| Flat timing across both levels | no negative slack | setup +17.8 ps SS (`u_window.bus[0].select_2[5]` into `u_cluster_0`), hold +4.0 ps FF (`scan_in[30]` into `u_cluster_2`), no negative slack at any corner in either mode | flat timing | met |
+| Join clock, cluster | 0.943 ns at SS, hold at FF | setup +24.6 ps SS (`g_lane[2].lane.head_a[24]` into the lane memory's read address), hold +9.2 ps FF, both modes | cluster sign-off | met |
+| Join clock, top | 0.943 ns at SS, hold at FF | setup +15.3 ps SS (`u_window.bank_sel_q[2][0]` into `u_window.pick_q[1][4]`; +21.3 ps on outputs), hold +2.8 ps FF (`b_tdata[254]` into `u_stream_b`), both modes | top sign-off | met |
+| Clock skew at the ports, top | 47.2 ps clk_join, 50 ps clk_fabric | 42.8 ps and 17.7 ps at SS, no register over at any corner | top sign-off | met |
+| Flat timing across both levels | no negative slack | setup +14.1 ps SS (`u_cluster_0`'s `run_length[5]` to `scan_out[9]`), hold +1.4 ps FF (`scan_in[44]` into `u_cluster_3`), no negative slack at any corner in either mode | flat timing | met |
 | Uncertainty, OCV, port budgets | 30/8 ps, 5%, 380/470/450/500 ps | in both levels' SDC; sdc, constrained, exceptions pass at both levels | cluster sign-off, top sign-off | met |
-| Cluster utilization | 54% | 52.75% routed; 54.41% with the 159.84 um outline of `d023503`, taken back out until its top is signed off (runs/join_cluster_outline.rst) | targets | open (1.25 points low) |
+| Cluster utilization | 54% | 54.41% routed (52.75% on the first outline, 162.0 um) | targets | met |
 | Channel between clusters | <= 12 um | 12.000 um, both rows | targets | met |
-| SLVT share | <= 32% of cells | cluster 0.47%, top 5.27%, whole 2.75% | targets | met |
+| SLVT share | <= 32% of cells | cluster 0.52%, top 5.28%, whole 2.73% | targets | met |
 | Scan chains | <= 400 flops, every chain flushes | cluster 12 of 341-342; top 84 of 341-381 (48 through the clusters); every chain returned its pattern on both final netlists | targets, scan shift | met |
-| Static IR drop | cluster 0.6%, top 1.8% at virus power | cluster 0.38%; top 1.18% VDD, 1.16% VSS at 271.7 mW | cluster sign-off, top sign-off | met |
-| Placed cells | about 117,000 | 76,267 + 4 x 21,059 = 160,503 (169,706 before the RTL change for size) | targets | open |
+| Static IR drop | cluster 0.6%, top 1.8% at virus power | cluster 0.37% VSS, 0.27% VDD; top 1.45% VDD, 1.40% VSS at 271.9 mW | cluster sign-off, top sign-off | met |
+| Placed cells | about 117,000 | 76,239 + 4 x 22,072 = 164,527 (160,503 on the 162.0 um outline at `1e14cbc`, 169,706 before the RTL change for size) | targets | open |
 | Top size | 51,000 logic cells in synthesis | 49,309 (60,221 before the RTL change of `9e19939`, runs/top_synth.rst) | top sign-off | met |
 | SRAM macros | 25 | 8 + 1 at the top, 4 x 4 in the clusters | targets | met |
-| DRC, LVS | clean | cluster 0 markers, LVS clean; top: router 0 violations, LVS passes (7 of 7), drc on 170 of 850 windows holds 52 M4.W.3 markers, all on a lane memory nested in `u_cluster_2`, which the top-level drc leaves empty (tool row; `make nested-drc-check` stands in and passes, 52 of 52 on the nested macro's pins) | cluster sign-off, top sign-off | met at the cluster; top open (tool row) |
+| DRC, LVS | clean | cluster 0 markers, LVS clean; top: router 0 violations, LVS passes (7 of 7), drc holds 52 M4.W.3 markers, all on a lane memory nested in `u_cluster_2`, which the top-level drc leaves empty (tool row; `make nested-drc-check` stands in and passes, 52 of 52 on the nested macro's pins) | cluster sign-off, top sign-off | met at the cluster; top open (tool row) |
 | Netlist against the RTL, top | equal by proof or over random cycles | rtl passes: outputs, macro inputs and all 13,833 registers proved; equiv passes | top sign-off | met |
-| Slew, top | 320 ps data, 60 ps clock | 312.3 ps at SS (worst), no pin over; clock 42.1 ps TT | top sign-off | met |
+| Slew, top | 320 ps data, 60 ps clock | 309.8 ps at SS (worst), no pin over; clock 38.8 ps TT | top sign-off | met |
 
-![Routed top, M2 to M7](runs/top_route_vt_eco.png)
+![Routed top, M2 to M7](runs/join_cluster_outline_top.png)
 
-*The routed top (336.582 x 248.4 um) drawn from its GDS by `scripts/layout_picture.py`: the four
-clusters north and south, the spine between them with M6 (violet) and M7 (grey) over it; final
-database signed off at commit `1e14cbc` (runs/top_size.rst).*
+*The routed top (332.262 x 248.4 um) drawn from its GDS by `scripts/layout_picture.py`: the four
+clusters north and south, the spine between them with M6 (violet) and M7 (grey) over it. The
+picture was drawn from the GDS before the ECO stages; drawn again from the signed-off GDS of
+`0abc9d6` it is the same file byte for byte, since the ECO changes only three cells' flavours
+(runs/top_eco_corners.rst).*
 
 ## Building and testing
 
@@ -123,18 +123,21 @@ the targets check failed, the top SIGNOFF OPEN (runs/top_eco.rst). At `627e36d` 
 way in 61 minutes, with the same two steps failed and the top open on size alone, at
 `dd16e8c` in 48 minutes with targets-check alone failed (runs/top_grt_rc.rst), and at `1e14cbc`,
 after the RTL change for size, in 51 minutes with targets-check alone failed and the top open on
-its drc tool row alone (runs/top_size.rst). The top's final database comes from three ECO stages by default, which
-only swap threshold-voltage flavours on the routed database, so every wire stays: `eco` swaps the
-registers that start paths below its setup margin, then the cells of the paths still below it,
-then the drivers of pins over their slew limit; `eco_hold` opens the fast corner alone, as
-sign-off times it (the port budgets' reference register is then sign-off's), and mends hold below
-2 ps by the capturing register, the data path's cells or the capturing clock's buffers; `eco_slow`
-times the result at the slow corner alone and stops on negative setup or a pin over its slew or
-capacitance limit. `make top-eco-self-test` shows those checks stopping on bad inputs. `make
-top-final TOP_FINAL_FROM=eco` takes the first ECO stage alone, `TOP_FINAL_FROM=route` the routed
-database as it is. An earlier ECO that added
-cells and routed again stopped on DRT-1231 and then ended with 4,363 violations (runs/top_eco.rst). `make
-top-pin-check` checks the placed top's pins against the straps and each other before the route.
+its drc tool row alone (runs/top_size.rst). At `0abc9d6`, on the 159.84 um cluster outline and
+with the ECO stages below, it ran in 59 minutes with the same result (runs/top_eco_corners.rst).
+
+The top's final database comes from three ECO stages by default, which only swap threshold-voltage
+flavours on the routed database, so every wire stays: `eco` swaps the registers that start paths
+below its setup margin, then the cells of the paths still below it, then the drivers of pins over
+their slew limit; `eco_hold` opens the fast corner alone, as sign-off times it (the port budgets'
+reference register is then sign-off's), and mends hold below 2 ps by the capturing register, the
+data path's cells or the capturing clock's buffers; `eco_slow` times the result at the slow corner
+alone and stops on negative setup or a pin over its slew or capacitance limit. `make
+top-eco-self-test` shows those checks stopping on bad inputs. `make top-final TOP_FINAL_FROM=eco`
+takes the first ECO stage alone, `TOP_FINAL_FROM=route` the routed database as it is. An earlier
+ECO that added cells and routed again stopped on DRT-1231 and then ended with 4,363 violations
+(runs/top_eco.rst). `make top-pin-check` checks the placed top's pins against the straps and each
+other before the route.
 
 ## Repository
 
