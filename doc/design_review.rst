@@ -81,7 +81,9 @@ made the block unbuildable.
        buffers and the clock tree.
      - serious
      - The outline is sized from the scan-inserted area times the growth to routing, at 54%.
-     - floorplan check in CI; utilization of the routed cluster
+     - floorplan check in CI; utilization of the routed cluster in ``make targets-check``: 52.75%
+       on the first outline (growth 1.16, the routed cluster grew by 1.127), 54.41% on the outline
+       sized with 1.14 (runs/join_cluster_outline.rst, runs/top_eco_corners.rst)
    * - R11
      - If synthesis is 15% small, the sizing rule picks five lanes, which need 160 carry words
        and five slots on a four-slot port.
