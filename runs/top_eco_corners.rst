@@ -137,5 +137,10 @@ level's limit:
 
 .. image:: top_eco_corners_join_cluster_ir.png
 
+The ``final`` stage still times both corners in one run of OpenROAD, and reads +15.3 ps SS and
++5.9 ps hold at FF on this database, against +2.8 ps in sign-off; its report is therefore not a
+sign-off figure, and the one-corner figures are those of ``eco_hold`` and ``eco_slow``. The top's
+hold margin is thin: +2.8 ps in sign-off and +1.4 ps in flat timing.
+
 Left open: placed cells (164,527 against about 117,000; 160,503 on the wider die, which had 1,013
 fewer cells in each cluster) and the drc tool row, both in ``signoff/pending``.

@@ -133,7 +133,10 @@ their slew limit; `eco_hold` opens the fast corner alone, as sign-off times it (
 reference register is then sign-off's), and mends hold below 2 ps by the capturing register, the
 data path's cells or the capturing clock's buffers; `eco_slow` times the result at the slow corner
 alone and stops on negative setup or a pin over its slew or capacitance limit. `make
-top-eco-self-test` shows those checks stopping on bad inputs. `make top-final TOP_FINAL_FROM=eco`
+top-eco-self-test` shows those checks stopping on bad inputs. The `final` stage's report still
+times both corners in one run, so its figures are not sign-off's (hold +5.9 ps FF there at
+`0abc9d6`, +2.8 ps in sign-off); the one-corner figures are in `reports/eco_hold.timing.txt` and
+`reports/eco_slow.timing.txt`. `make top-final TOP_FINAL_FROM=eco`
 takes the first ECO stage alone, `TOP_FINAL_FROM=route` the routed database as it is. An earlier
 ECO that added cells and routed again stopped on DRT-1231 and then ended with 4,363 violations
 (runs/top_eco.rst). `make top-pin-check` checks the placed top's pins against the straps and each
