@@ -52,6 +52,7 @@ help:
 	@echo "make cluster-early      signoff's early checks on the placed cluster"
 	@echo "make cluster-ir         static drop estimate of the placed cluster"
 	@echo "make cluster-views      abstract LEF and Liberty views of the final cluster"
+	@echo "make handoff            GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in build/handoff"
 
 # ------------------------------------------------------------------------------
 # Join cluster: synthesis
@@ -206,3 +207,4 @@ include mk/targets.mk
 include mk/flat_timing.mk
 include mk/nested_drc.mk
 include mk/signoff.mk
+include mk/handoff.mk

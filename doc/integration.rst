@@ -8,7 +8,9 @@ neighbours. The port-level behaviour is in :doc:`interface`.
 Hand-off views
 --------------
 
-``make handoff`` builds the views of both levels from a clean checkout into ``build/handoff/``.
+``make handoff`` builds the views of both levels from a clean checkout into ``build/handoff/``,
+with a ``SHA256SUMS`` list beside them. The Liberty and LEF views are written by ``make
+top-views`` and ``make cluster-views``.
 
 .. list-table::
    :header-rows: 1
@@ -17,28 +19,35 @@ Hand-off views
      - Top (``merge_join``)
      - Cluster (``join_cluster``)
    * - GDS
-     - ``merge_join.gds``
+     - ``merge_join.gds``, the four clusters merged in
      - ``join_cluster.gds``
    * - LEF abstract
      - ``merge_join.lef``
      - ``join_cluster.lef``
    * - Liberty, one file per corner
-     - ``merge_join_{SS,TT,FF}.lib``
-     - ``join_cluster_{SS,TT,FF}.lib``
+     - ``merge_join_{slow,typical,fast}.lib``
+     - ``join_cluster_{slow,typical,fast}.lib``
    * - Netlist
-     - ``merge_join.v``
+     - ``merge_join.v``, with ``join_cluster`` as a module of its own
      - ``join_cluster.v``
    * - Parasitics
-     - ``merge_join_{SS,FF}.spef``
-     - ``join_cluster_{SS,FF}.spef``
+     - ``merge_join.spef``
+     - ``join_cluster.spef``
    * - Constraints
-     - ``flow/constraints/merge_join.{func,shift}.sdc``
-     - ``flow/constraints/join_cluster.{func,shift}.sdc``
+     - ``merge_join.{func,shift}.sdc``
+     - ``join_cluster.{func,shift}.sdc``
 
-The Liberty views are written one corner per OpenROAD session and from an SDC without a driving
-cell, because a session with several corners gives every view the slow clock-to-output and a
-driving cell adds its delay to every arc. The README says which of these views exist for the
-current release and whether the block is signed off.
+Each Liberty view is written in an OpenROAD session of its own, from the final database and its
+extraction, and from an SDC without a driving cell. A session with several corners loaded gives
+every view the slow clock-to-output, and a driving cell adds its delay to every arc. The top's
+views are written with the cluster's view of the same corner. The kit has one set of extraction
+rules, so each level has one SPEF, and sign-off extracts its own parasitics for each corner.
+
+The SRAM macros are the kit's fakeram and fakeregfile cells. They have no layout, so they are
+empty cells in both GDS files, and their LEF and Liberty come from the kit. The SDC files take
+their port budgets from ``at_mean_arrival``, which the ``signoff`` command's SDC library
+(``/opt/signoff/sdc.tcl``) defines, so read them where that library is installed or give the
+budgets as the table under Port budgets lists them.
 
 Clocks and resets
 -----------------

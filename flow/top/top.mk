@@ -33,6 +33,7 @@ top-help:
 	@echo "make top-early          signoff's early checks on the placed top"
 	@echo "make top-picture        PNG of the placed top, macros and cell density"
 	@echo "make top-pin-check      pins' clearance to the straps and to each other on the placed top"
+	@echo "make top-views          abstract LEF and Liberty views of the final top"
 
 # ------------------------------------------------------------------------------
 # Top: synthesis
@@ -209,3 +210,24 @@ top-gds-run:
 	  -rd tech_file=$(TOP_BUILD)/gds/klayout.lyt \
 	  -rd layer_map= \
 	  -r $(FLOW_HOME)/util/def2stream.py
+
+# ------------------------------------------------------------------------------
+# Top: hand-off views
+# Each Liberty view is written in a session of its own from the final database, with the
+# cluster's view of the same corner.
+
+define top_view
+.PHONY: top-view-$(1)
+top-view-$(1): top-final cluster-views
+	@$$(STAGE) view-$(1) $$(TOP_BUILD)/views/$(1).stamp $$(TOP_BUILD)/logs/view-$(1).log \
+	  $$(TOP_BUILD)/final.stamp flow/top/views.tcl $$(TOP_INPUTS) $$(TOP_BACKEND) $(3) -- \
+	  env $$(TOP_ENV) CLUSTER_VIEWS=$$(CLUSTER_VIEWS) VIEW=$(1) CORNER=$(2) $$(TOP_OPENROAD) flow/top/views.tcl
+endef
+
+$(eval $(call top_view,lef,WC))
+$(eval $(call top_view,slow,WC,$(CLUSTER_VIEWS)/join_cluster_slow.lib))
+$(eval $(call top_view,typical,TC,$(CLUSTER_VIEWS)/join_cluster_typical.lib))
+$(eval $(call top_view,fast,BC,$(CLUSTER_VIEWS)/join_cluster_fast.lib))
+
+.PHONY: top-views
+top-views: top-view-lef top-view-slow top-view-typical top-view-fast

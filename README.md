@@ -142,6 +142,13 @@ ECO that added cells and routed again stopped on DRT-1231 and then ended with 4,
 (runs/top_eco.rst). `make top-pin-check` checks the placed top's pins against the straps and each
 other before the route.
 
+`make handoff` collects the hand-off views of both levels in `build/handoff/`: GDS, LEF abstract,
+Liberty at the slow, typical and fast corners, netlist, SPEF and the SDC of both modes, with a
+checksum list (doc/integration.rst, Hand-off views). The top's LEF and Liberty views come from
+`make top-views`, one OpenROAD session a corner on the final database, as the cluster's do. It
+ran on the final databases of the run above and wrote all 19 files; the views are not read back
+by sign-off, which times the netlists and its own extraction.
+
 ## Repository
 
 | Folder | Contents |
