@@ -4,7 +4,7 @@ Design review
 The plan was reviewed against the hand-off requirements before design work started, by working
 concrete cases through it. Each row gives the failing case, its severity, the fix now in the
 specification, and the test or run that covers it. Rows R1 to R13 come from the review of the
-plan, rows C1 to C4 from a second reading of the plan, and rows D1 to D9 were found while the
+plan, rows C1 to C4 from a second reading of the plan, and rows D1 to D10 were found while the
 specification and the units were written. Serious findings would have failed a requirement or
 made the block unbuildable.
 
@@ -54,19 +54,19 @@ made the block unbuildable.
      - A lane reader whose clock gate is closed through reset keeps a random credit count.
      - serious
      - ``clock_gate`` ORs its domain's reset into the enable.
-     - bench run ``reset_join``; gate-level runs from random starts
+     - bench run ``join_reset``; gate-level runs from random starts
    * - R7
      - A synchronizer and a pipeline stage on ``rst_fabric_n`` drop the first beats after the
        release and put ``clk_fabric`` on other flops.
      - serious
      - ``rst_fabric_n`` is synchronous to ``clk_fabric`` and clears the two valid registers
        directly. The data registers have no reset.
-     - bench run ``reset_fabric``
+     - bench run ``fabric``
    * - R8
      - Stage 2 gated by ``fab_in_valid`` passes a stale word when valid is 1 then 0.
      - serious
      - Stage 2 is gated by stage 1's valid.
-     - bench run ``reset_fabric`` (isolated and alternating valids)
+     - bench run ``fabric`` (isolated and alternating valids)
    * - R9
      - East-west routing through a 96 um spine needs 1,191 tracks on M6 over a bank, against
        about 1,156.

@@ -42,6 +42,9 @@ extraction, and from an SDC without a driving cell. A session with several corne
 every view the slow clock-to-output, and a driving cell adds its delay to every arc. The top's
 views are written with the cluster's view of the same corner. The kit has one set of extraction
 rules, so each level has one SPEF, and sign-off extracts its own parasitics for each corner.
+The models hold the inner delays without the SDC's 5% derates and at no input slew, so they
+are optimistic against the netlist with its SPEF (doc/design_review.rst, D10). Time the block
+flat, or leave margin at the block's ports, when the chip's budgets are tight.
 
 The SRAM macros are the kit's fakeram and fakeregfile cells. They have no layout, so they are
 empty cells in both GDS files, and their LEF and Liberty come from the kit. The SDC files take

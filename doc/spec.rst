@@ -308,7 +308,7 @@ Levels and sign-off
 
 The limits files hold the specification's limits and are not edited in this repository. What is
 not met yet is listed in ``signoff/pending``, the one list of open items that ``signoff run``
-accepts. The mutants that the benches let survive are listed in doc/verification.rst, Mutants.
+accepts. The mutants that the benches let survive are listed in doc/verification.rst, Results on the RTL.
 
 RTL freeze
 ----------

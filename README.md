@@ -96,7 +96,7 @@ lock,design,bench,coverage,mutants`, the cluster's flow through global placement
 and scan targets in `scripts/check_floorplan.py`, and `signoff run --early`), and `signoff run
 --early` on the top's synthesized netlist.
 
-`make help` lists the flow targets of both levels. Each stage writes its database under `build/`
+`make help` and `make top-help` list the flow targets of the cluster and the top. Each stage writes its database under `build/`
 and is redone when the content of its inputs or its command changes. The thread count is part of
 the command: the cluster's stages run with `CLUSTER_THREADS` (12) and the top's with `TOP_THREADS`
 (12), the counts that the records were built with, and a stage run with another count is redone
