@@ -207,6 +207,7 @@ made the block unbuildable.
        those paths with it (flow/top/estimate.tcl); flat timing of the top so built passes setup
        (+9.5 ps SS). The pins' setup uncertainty took the place of their hold uncertainty too,
        so that route's hold repair stopped short at the clusters' inputs (flat hold -3.6 ps FF);
-       the stage now gives it back, and the top has not been routed with that yet. The
-       placement, tree and first repair still time the top on the views as written.
+       the stage now gives it back. Flat timing of the top routed so since, at ``0abc9d6``,
+       passes (+14.1 ps SS, +1.4 ps FF). The placement, tree and first repair still time the
+       top on the views as written.
      - flow/top/estimate.tcl, ``make flat-timing``, runs/top_grt_rc.rst
