@@ -5,7 +5,7 @@ The plan was reviewed against the hand-off requirements before design work start
 concrete cases through it. Each row gives the failing case, its severity, the fix now in the
 specification, and the test or run that covers it. Rows R1 to R13 come from the review of the
 plan, rows C1 to C4 from a second reading of the plan, and rows D1 to D10 were found while the
-specification and the units were written. Serious findings would have failed a requirement or
+specification, the units and the layout were built. Serious findings would have failed a requirement or
 made the block unbuildable.
 
 .. list-table::
@@ -176,8 +176,9 @@ made the block unbuildable.
        150 ps once the tree was built.
      - serious
      - The top's port takes a tenth of the period, and the clusters' registers are clocked 80 ps
-       after the spine's. Flat timing still reads -42.7 ps into one cluster's clock gate at SS
-       with placement parasitics.
+       after the spine's. Flat timing then read -42.7 ps into one cluster's clock gate at SS
+       with placement parasitics (``make flat-timing`` on the repaired top of ``015ecdd``);
+       on the routed top of ``0abc9d6`` it passes (+14.1 ps SS).
      - runs/top_cts.rst, ``make flat-timing``
    * - D8
      - The tree builder clocks each clock gate at the end of the register tree with a subtree below
@@ -198,7 +199,8 @@ made the block unbuildable.
        data delays without the 5% derates and at no input slew. On ``u_cluster_2/dist_data[46]``
        the slow view's setup is -131.7 ps, where the cluster's own timing of that path gives
        -110.4 ps and flat timing of both routed levels gives -99.5 ps, so the top, signed off on
-       the views, read +3.2 ps on a path that flat timing reads at -28.9 ps. The hold arcs are
+       the views, read +3.2 ps on a path that flat timing read at -28.9 ps (``cb62e08``,
+       runs/top_eco.rst). The hold arcs are
        optimistic in the same way (173.1 ps in the view against 194.7 ps in the cluster's own
        timing at SS).
      - serious
@@ -210,4 +212,5 @@ made the block unbuildable.
        the stage now gives it back. Flat timing of the top routed so since, at ``0abc9d6``,
        passes (+14.1 ps SS, +1.4 ps FF). The placement, tree and first repair still time the
        top on the views as written.
-     - flow/top/estimate.tcl, ``make flat-timing``, runs/top_grt_rc.rst
+     - flow/top/estimate.tcl, ``make flat-timing``, runs/top_grt_rc.rst,
+       runs/top_eco_corners.rst

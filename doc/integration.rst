@@ -28,7 +28,7 @@ top-views`` and ``make cluster-views``.
      - ``merge_join_{slow,typical,fast}.lib``
      - ``join_cluster_{slow,typical,fast}.lib``
    * - Netlist
-     - ``merge_join.v``, with ``join_cluster`` as a module of its own
+     - ``merge_join.v``, which instantiates ``join_cluster`` four times
      - ``join_cluster.v``
    * - Parasitics
      - ``merge_join.spef``
@@ -104,7 +104,8 @@ east edges, and scan on the north edge. Signals use M1 to M7. M8 and M9 carry po
 engine expects supply bumps on a 40 um grid over the whole block at (20 + 40i, 20 + 40j) um from
 its lower-left corner, VDD where i + j is even and VSS where it is odd. The static IR drop inside
 the engine is held to 1.8% at the top and 0.6% in each cluster at the workload's power, which
-leaves the chip's own share of the 3% at 1.25 times that power.
+together keep the 3% of the hand-off at 1.25 times that power. The drop from the chip's supply to
+the bumps is not in that budget.
 
 Test
 ----

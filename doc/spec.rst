@@ -69,9 +69,11 @@ would need 160 carry words in a 128-word macro and five record slots on a 256-bi
 three and four are built. A tile is 64 steps a lane, so the tile is 1,024 steps at four lanes.
 ``LANES`` is chosen to bring the placed cell count nearest 117,000.
 
-At four lanes the routed cluster holds 22,072 cells and the placed top 59,290 (with the RTL
-change for the size check and the cluster outline of 159.84 um, RTL freeze below), so the engine
-has 4 x 22,072 + 59,290 = 147,578 cells at placement. Three lanes would scale the cluster to
+At four lanes the routed cluster holds 22,072 cells and the top 59,290 at its placement stage
+(with the RTL change for the size check and the cluster outline of 159.84 um, RTL freeze below;
+the flow of ``0abc9d6``), so the engine has 4 x 22,072 + 59,290 = 147,578 cells at placement. The
+tree, repair and hold buffers take the top to 76,239 cells in its final database, and the engine
+to 164,527 (runs/top_eco_corners.rst). Three lanes would scale the cluster to
 about 3/4 x 22,072 = 16,550 cells and remove four of the sixteen lane readers (at most about
 1,040 cells each) from the top, giving about 4 x 16,550 + 55,100 = 121,300. That estimate is
 nearer 117,000, so the rule points to three lanes. (On the first outline, 162.0 um, the counts
@@ -157,8 +159,8 @@ The minimum lengths are in :doc:`interface`.
 Floorplan
 ---------
 
-The die is a rectangle of 1.35:1 (the plan's first estimate was about 3:2; the taller corridors
-below made it 1.35:1). The spine runs east to west across the middle and holds the
+The die is a rectangle of 1.34:1 (the plan's first estimate was about 3:2; the taller corridors
+below and the narrower cluster outline made it 1.34:1). The spine runs east to west across the middle and holds the
 top's logic and SRAMs. The four clusters sit two above and two below it, 12 um apart in each row,
 with their ports facing the spine. The north copies are mirrored about the x axis.
 
@@ -189,7 +191,7 @@ with their ports facing the spine. The north copies are mirrored about the x axi
        70% of the tracks
    * - die
      - 360 x 240 um
-     - 332.3 x 248.4 um
+     - 332.262 x 248.4 um
      - 2 x 159.84 + 12 wide, 2 x 51.84 + 144 high, plus the edge margins
 
 The top crosses the clusters on M7 only, which is vertical, so all east-west wiring stays in the
@@ -248,8 +250,9 @@ drew each cluster's current through the strap's middle. The cluster's LEF view n
 strap as 15 overlapping pieces over the same metal (``flow/cluster/views.tcl``), and the current
 is drawn along the strap, as its cells draw it. A solve of that run's supply network with both
 changes put the drop at 0.99%, and at 1.33% VDD and 1.37% VSS with each cluster's current spread
-evenly over its straps. The top routed with both changes drops 0.91% on VDD and 0.86% on VSS at
-278.6 mW (signoff's ir, runs/top_grid_signoff.rst).
+evenly over its straps. The top routed with both changes dropped 0.91% on VDD and 0.86% on VSS at
+278.6 mW (signoff's ir, runs/top_grid_signoff.rst). On the die of 332.262 um the top of ``0abc9d6``
+drops 1.45% on VDD and 1.40% on VSS at 271.9 mW (runs/top_eco_corners.rst).
 
 The hand-off asks for 3% of static drop at 1.25 times the virus power. Static drop scales with
 current, so at the virus power itself the whole path may drop 3% / 1.25 = 2.4%. Because the drops
@@ -258,8 +261,8 @@ top from the bumps to any cell or cluster pin. These are the specification's lim
 levels. The load is the workload run's activity, with each SRAM's full-access power added
 (``fakeram_256x128`` 4.5 mW, ``fakeregfile_128x64`` 2.5 mW, ``fakeram7_128x64`` 2.0 mW). The
 SRAMs alone take 8 x 4.5 + 16 x 2.5 + 2.0 = 78 mW, and the whole load was expected near 150 mW;
-the routed top draws 278.3 mW at the workload, 228.6 mW of it in the clusters and macros
-(runs/top_make_signoff.rst).
+the routed top of runs/top_make_signoff.rst drew 278.3 mW at the workload, 228.6 mW of it in the
+clusters and macros, and the top of ``0abc9d6`` draws 271.9 mW (runs/top_eco_corners.rst).
 
 Timing budgets
 --------------

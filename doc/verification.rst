@@ -512,9 +512,9 @@ exact join, so that broken model is checked against the hand-worked 5 x 5 job in
 Checks beside sign-off
 ----------------------
 
-Three scripts of the project check what the sign-off command does not, and ``make signoff`` runs
-them after both levels' sign-off. Each has a self-test on bad inputs, run by ``make
-signoff-self-tests``, which passes only when every bad input fails.
+Four scripts of the project check what the sign-off command does not, and ``make signoff`` runs
+them after both levels' sign-off, beside the four-state reset check above. Each has a self-test
+on bad inputs, run by ``make signoff-self-tests``, which passes only when every bad input fails.
 
 .. list-table::
    :header-rows: 1
@@ -546,13 +546,19 @@ signoff-self-tests``, which passes only when every bad input fails.
      - limits tightened and loosened, a widened channel, a chain ending on a synchronizer, a
        missing bank, joined chains, a cluster without its memories, a missing or truncated
        database
+   * - ``make nested-drc-check``
+     - Stands in for the top's drc on the lane memories nested in the clusters, which the
+       command leaves as empty cells there. It reads the M4.W.3 markers of the top's sign-off and
+       fails unless each lies on an M4 shape of a kit macro placed inside a cluster, mapped
+       through the top's and the cluster's DEF. An unparsed line fails it too.
+     - a marker moved off the macro, a malformed line
 
 The scan shift simulation has no delays, so hold on the scan path is left to timing sign-off, and
 it compares 64 bits of each chain's output after the longest chain has filled. It clocks
 ``clk_join`` and ``clk_fabric`` together, so a chain that crossed domains would pass; none does.
 The flat-timing cases with a wrong or missing instance path need the top's final netlist and
-parasitics, and fail for the missing files until the top is routed; they were seen to fail for
-their own reason on a netlist and estimated parasitics written from the top after its tree.
+parasitics. On the routed top's final database each of them fails for its own reason
+(runs/top_eco.rst).
 Flat timing applies the lane memories' 10% derate itself, because the top's constraints hold
 only the memories that the top contains.
 Flat timing counts the port budgets from the top's own registers because those are the budgets

@@ -479,3 +479,12 @@ detailed routing.
      - 0
      - top drc: 52 M4.W.3 on a nested lane memory (tool row); lvs passes; ir 1.45%; slew 309.8 ps
      - 76,239 top cells, 164,527 placed in all; cluster at 54.41%; 271.9 mW
+   * - ``top_eco_corners`` (drc alone again on the GDS of that run, signoff 1.6d)
+     - top
+     - ``signoff run --only drc``, 1,368 s
+     -
+     -
+     -
+     -
+     - 52 M4.W.3 on the nested lane memory, as before (tool row kept)
+     -

@@ -123,6 +123,9 @@ The own checks:
    func    slow     setup      14.1  u_cluster_0/g_lane[2].lane.run_length[5]$_SDFFE_PP0P_/QN to scan_out[9]
    func    fast     hold        1.4  scan_in[44] to u_cluster_3/g_lane[3].lane.replay_b_row[31]$_DFFE_PP_/SI
    check_targets: cluster_utilization  PASS  54.41% (cells 3181.5 + taps 38.9 + macros 1123.6 um2 over core 7983.8 um2; cells and taps over the core outside the macros 46.9%), limit 54% +- 1
+   check_targets: slvt_cluster         PASS  0.52% (114 of 22072 cells), limit 32%
+   check_targets: slvt_top             PASS  5.28% (4028 of 76239 cells), limit 32%
+   check_targets: slvt_whole           PASS  2.73% (4484 of 164527 cells), limit 32%
    check_targets: placed_cells         FAIL  164527 (76239 + 4 x 22072), 1.406 of 117000, limit +- 5%
    check_targets: 1 of 11 failed: placed_cells
 
@@ -144,3 +147,23 @@ hold margin is thin: +2.8 ps in sign-off and +1.4 ps in flat timing.
 
 Left open: placed cells (164,527 against about 117,000; 160,503 on the wider die, which had 1,013
 fewer cells in each cluster) and the drc tool row, both in ``signoff/pending``.
+
+After the run
+-------------
+
+The drc was run again alone on the same GDS with signoff 1.6d (``signoff run
+signoff/merge_join.toml --only drc -j 8``, 1,368 s), and found the same markers on the same 170
+windows:
+
+.. code-block:: text
+
+   OPEN  drc          3 of 4 items passed, 1368 s
+           fail rule/M4.W.3: 52 of 'M4 vertical width may not be an even integer multiple of its
+           minimum width' at (118.06, 223.70) in merge_join, (118.54, 226.39) in merge_join, ...
+
+``make handoff`` (with ``make top-views``, added after this run) was run on the final databases of
+this run. The top's LEF took 11 s and each of its Liberty views, one corner a session, 69 to 76 s;
+the target wrote all 19 files to ``build/handoff/``, and the six Liberty files read back into
+``sta`` without an error. The top's clock-to-output on ``m_tdata[0]`` in the three views, at the
+smallest clock slew and load, is 638.6 ps slow, 447.9 ps typical and 339.0 ps fast, so each view holds its own
+corner. The views were not timed against the netlists.

@@ -146,8 +146,9 @@ other before the route.
 Liberty at the slow, typical and fast corners, netlist, SPEF and the SDC of both modes, with a
 checksum list (doc/integration.rst, Hand-off views). The top's LEF and Liberty views come from
 `make top-views`, one OpenROAD session a corner on the final database, as the cluster's do. It
-ran on the final databases of the run above and wrote all 19 files; the views are not read back
-by sign-off, which times the netlists and its own extraction.
+ran on the final databases of the run above and wrote all 19 files (runs/top_eco_corners.rst,
+After the run); the views are not read back by sign-off, which times the netlists and its own
+extraction.
 
 ## Repository
 
