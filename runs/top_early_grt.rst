@@ -24,18 +24,18 @@ must run, and gave 101,877 overflows. The range now runs to M8 with no capacity 
 Results
 -------
 
-================== ========= ========= ========= =========
-Wires / free tracks M4 south M4 north  M6 banks  M6 south
-================== ========= ========= ========= =========
-A bank 3 (west)    169 / 375 32 / 375  95 / 1220 108 / 246
-A bank 2           268 / 375 221 / 375 245 / 1220 147 / 246
-A bank 1           272 / 375 273 / 375 614 / 1220 177 / 246
-A bank 0           292 / 375 287 / 375 877 / 1220 179 / 246
-B bank 0           295 / 375 246 / 375 701 / 1220 173 / 246
-B bank 1           267 / 375 235 / 375 485 / 1220 165 / 246
-B bank 2           210 / 375 177 / 375 151 / 1220 130 / 246
-B bank 3 (east)    189 / 375 59 / 375  12 / 1220  94 / 246
-================== ========= ========= ========= =========
+=================== ========= ========= ========== =========
+Wires / free tracks M4 south  M4 north  M6 banks   M6 south
+=================== ========= ========= ========== =========
+A bank 3 (west)     169 / 375 32 / 375  95 / 1220  108 / 246
+A bank 2            268 / 375 221 / 375 245 / 1220 147 / 246
+A bank 1            272 / 375 273 / 375 614 / 1220 177 / 246
+A bank 0            292 / 375 287 / 375 877 / 1220 179 / 246
+B bank 0            295 / 375 246 / 375 701 / 1220 173 / 246
+B bank 1            267 / 375 235 / 375 485 / 1220 165 / 246
+B bank 2            210 / 375 177 / 375 151 / 1220 130 / 246
+B bank 3 (east)     189 / 375 59 / 375  12 / 1220  94 / 246
+=================== ========= ========= ========== =========
 
 M4 is closed over the banks, so the corridors carry all of the M4 traffic, at most 79% of their
 free tracks. M6 is busiest over the two banks next to the centre: 877 wires over A bank 0 are 72%

@@ -1,5 +1,5 @@
 Top ECO timed one corner a session, and make signoff on the 159.84 um cluster
-============================================================================
+=============================================================================
 
 The top on the 159.84 x 51.84 um cluster (runs/join_cluster_outline.rst) routed with no violation,
 but its sign-off found two misses that the flow's final report had not stopped on: hold -1.2 ps

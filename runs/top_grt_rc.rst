@@ -219,7 +219,7 @@ from one CI run:
   slack at any corner in either mode.
 
 ``make signoff`` at ``dd16e8c``
------------------------------
+-------------------------------
 
 ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` ran as one command on a clean clone of
 ``dd16e8c`` whose ``build`` link held the database above, in 48 minutes. Every stage was up to

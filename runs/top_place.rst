@@ -94,13 +94,13 @@ untimed placement, no longer fail.
 Scan chains
 -----------
 
-======================== ======= ======================== ==========================
-Chains                   Clock   Flops                    Lengths
-======================== ======= ======================== ==========================
-0 to 47                  both    inside the clusters      from the cluster's flow
-48 to 80                 clk_join 12,503                  29 of 379, 4 of 378
-81 to 83                 clk_fabric 1,026                 342 each
-======================== ======= ======================== ==========================
+======== ========== =================== =======================
+Chains   Clock      Flops               Lengths
+======== ========== =================== =======================
+0 to 47  both       inside the clusters from the cluster's flow
+48 to 80 clk_join   12,503              29 of 379, 4 of 378
+81 to 83 clk_fabric 1,026               342 each
+======== ========== =================== =======================
 
 No chain ends on a synchronizer's first stage. The chains are dealt by the coarse placement of
 the scan stage, so their wires follow that placement, not the final one.
