@@ -160,6 +160,6 @@ extraction.
 | `model/` | the Python reference model and the generator of `tests/cases/cases.hex` |
 | `flow/` | synthesis settings, the Tcl stages of both levels, and the constraints by mode |
 | `signoff/` | sign-off configurations, the locked limits and the pending list |
-| `scripts/`, `mk/` | the project's own checks and their make targets |
+| `scripts/`, `mk/` | the project's own checks and their make targets, sign-off and the hand-off target |
 | `doc/` | specification, interface, units, verification, integration, design review |
 | `runs/` | the table of runs and a record of each run that decided something |
