@@ -205,6 +205,7 @@ include mk/checks.mk
 include mk/scan.mk
 include mk/targets.mk
 include mk/flat_timing.mk
+include mk/view_optimism.mk
 include mk/nested_drc.mk
 include mk/signoff.mk
 include mk/handoff.mk

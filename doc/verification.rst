@@ -513,8 +513,9 @@ Checks beside sign-off
 ----------------------
 
 Four scripts of the project check what the sign-off command does not, and ``make signoff`` runs
-them after both levels' sign-off, beside the four-state reset check above. Each has a self-test
-on bad inputs, run by ``make signoff-self-tests``, which passes only when every bad input fails.
+them after both levels' sign-off, beside the four-state reset check above and a report of the
+cluster views' accuracy. Each has a self-test on bad inputs, run by ``make
+signoff-self-tests``, which passes only when every bad input fails.
 
 .. list-table::
    :header-rows: 1
@@ -539,6 +540,16 @@ on bad inputs, run by ``make signoff-self-tests``, which passes only when every 
        registers, and fails on negative slack, unannotated nets or unconstrained endpoints.
      - a 400 ps period, parasitics read into an instance that does not exist, one copy's
        parasitics left out, constraints whose budgets have no ``at_mean_arrival``
+   * - ``make view-optimism``
+     - A report, not a check. Times every cluster pin whose slack is below 80 ps on the cluster's
+       Liberty view at the top, in OpenROAD at SS and FF, then the worst path through the same
+       pin in the flat design of ``make flat-timing``, and tabulates the view's optimism (its
+       slack less the flat slack) by corner, check, direction and interface against the
+       allowance of the top's repair stages (``cluster_view_setup_optimism`` in
+       flow/top/estimate.tcl, for setup into the clusters; none for hold or out of them). It
+       fails only when it cannot measure: a missing input, a failed session, a pin without a
+       flat path or an unparsed line.
+     - a missing view, an estimate that does not set the allowance
    * - ``make targets-check``
      - Measures cluster utilization, the channels between the clusters, the SLVT share, the chain
        lengths, the placed cell count against 117,000 and the macro count on both levels'

@@ -34,6 +34,7 @@ top-help:
 	@echo "make top-picture        PNG of the placed top, macros and cell density"
 	@echo "make top-pin-check      pins' clearance to the straps and to each other on the placed top"
 	@echo "make top-views          abstract LEF and Liberty views of the final top"
+	@echo "make view-optimism      the cluster views' slack at the top against flat timing, pin by pin"
 
 # ------------------------------------------------------------------------------
 # Top: synthesis
