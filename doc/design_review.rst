@@ -211,6 +211,11 @@ made the block unbuildable.
        so that route's hold repair stopped short at the clusters' inputs (flat hold -3.6 ps FF);
        the stage now gives it back. Flat timing of the top routed so since, at ``0abc9d6``,
        passes (+14.1 ps SS, +1.4 ps FF). The placement, tree and first repair still time the
-       top on the views as written.
-     - flow/top/estimate.tcl, ``make flat-timing``, runs/top_grt_rc.rst,
-       runs/top_eco_corners.rst
+       top on the views as written. Measured pin by pin on the final databases of ``0abc9d6``,
+       the 32 ps still covers setup into the clusters (31.9 ps at most), but the views are also
+       optimistic by up to 13.4 ps of hold into the clusters at FF (19.7 ps at SS) and 7.6 ps of
+       setup out of them, for which no stage allows. Flat timing judges those paths and passes;
+       the +1.4 ps FF above is such a path. A rebuild of the top should repair with allowances
+       for both.
+     - flow/top/estimate.tcl, ``make flat-timing``, ``make view-optimism``,
+       runs/top_grt_rc.rst, runs/top_eco_corners.rst, runs/top_view_optimism.rst

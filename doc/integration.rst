@@ -43,8 +43,12 @@ every view the slow clock-to-output, and a driving cell adds its delay to every 
 views are written with the cluster's view of the same corner. The kit has one set of extraction
 rules, so each level has one SPEF, and sign-off extracts its own parasitics for each corner.
 The models hold the inner delays without the SDC's 5% derates and at no input slew, so they
-are optimistic against the netlist with its SPEF (doc/design_review.rst, D10). Time the block
-flat, or leave margin at the block's ports, when the chip's budgets are tight.
+are optimistic against the netlist with its SPEF (doc/design_review.rst, D10). Measured pin by
+pin at the top (``make view-optimism``, runs/top_view_optimism.rst), the cluster's views read up
+to 31.9 ps more setup slack into the cluster at SS, 13.4 ps more hold slack into it at FF and
+19.7 ps at SS, and 7.6 ps more setup slack out of it. The top's own views were not measured this
+way, but they are written the same way. Time the block flat, or leave margin of that size at the
+block's ports, when the chip's budgets are tight.
 
 The SRAM macros are the kit's fakeram and fakeregfile cells. They have no layout, so they are
 empty cells in both GDS files, and their LEF and Liberty come from the kit. The SDC files take

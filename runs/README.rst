@@ -488,3 +488,21 @@ detailed routing.
      -
      - 52 M4.W.3 on the nested lane memory, as before (tool row kept)
      -
+   * - ``top_eco_corners`` (drc alone a second time on the same GDS, signoff 1.6d)
+     - top
+     - ``signoff run --only drc``, 1,220 s
+     -
+     -
+     -
+     -
+     - 52 M4.W.3 on the nested lane memory, as before (tool row kept)
+     -
+   * - ``top_view_optimism`` (``make view-optimism`` on the databases of ``0abc9d6``)
+     - both
+     - the top on the cluster's views against flat timing, pin by pin, SS and FF
+     - views up to 31.9 ps optimistic into the clusters (allowed 32 ps), 7.6 ps out of them
+     -
+     - views up to 13.4 ps optimistic into the clusters at FF, 19.7 ps at SS (no allowance)
+     -
+     -
+     -

@@ -153,7 +153,8 @@ After the run
 
 The drc was run again alone on the same GDS with signoff 1.6d (``signoff run
 signoff/merge_join.toml --only drc -j 8``, 1,368 s), and found the same markers on the same 170
-windows:
+windows. A second such run (``signoff run signoff/merge_join.toml --only drc``, 1,220 s) found
+them again, 52 M4.W.3 markers on the same windows:
 
 .. code-block:: text
 

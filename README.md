@@ -22,7 +22,11 @@ passed and only drc open, on its `tool:` row (52 M4.W.3 markers on the pins of a
 nested in a cluster, which the top's drc leaves empty; signoff is still 1.6d, and `make
 nested-drc-check` stands in and passes). Size, setup (+15.3 ps SS), hold (+2.8 ps FF), slew,
 clocks, IR (1.45%), lvs, rtl and equiv pass at the top, and flat timing across both levels passes
-(+14.1 ps SS, +1.4 ps FF). The top's ECO stages now time hold at the fast corner alone and setup
+(+14.1 ps SS, +1.4 ps FF). The top is signed off on the cluster's Liberty views, which read up to
+13.4 ps more hold slack into the clusters at FF than flat timing, and 7.6 ps more setup slack out
+of them; the top's repair stages allow only for setup into the clusters (32 ps, enough for the
+31.9 ps measured), so flat timing is what judges those paths, and the +1.4 ps FF is one of them
+(`make view-optimism` on the databases of `0abc9d6`, runs/top_view_optimism.rst). The top's ECO stages now time hold at the fast corner alone and setup
 at the slow corner alone, as sign-off does, which found and mended the hold miss and the slew
 misses that the first top on this outline had. Open, each in `signoff/pending` with its figure
 and cause: the drc tool row, placed cells (164,527 against about 117,000) and the lane count that
@@ -111,8 +115,9 @@ which signs off the cluster and the top with `signoff run`, then holds the top's
 the lane memories nested in the clusters (`make nested-drc-check`, which stands in for the
 command's top-level drc there), runs the four-state reset check (`make reset-xcheck`), the scan
 shift simulation of both final netlists (`make scan-shift`), flat timing across the hierarchy in
-`sta` (`make flat-timing`) and the targets that the command does not measure (`make
-targets-check`), and lists the steps that failed. `make signoff-self-tests` shows each own check
+`sta` (`make flat-timing`), a report of the cluster views' optimism against flat timing, pin by
+pin (`make view-optimism`, which fails only when it cannot measure), and the targets that the
+command does not measure (`make targets-check`), and lists the steps that failed. `make signoff-self-tests` shows each own check
 failing on its bad inputs. At `83c3623`, `make signoff` ran every step on a clean clone and ended
 with the top's sign-off, flat timing and the targets check failing (runs/top_make_signoff.rst).
 At `62e26ea` its steps were run on a clean clone as separate targets, the cluster's first and the
@@ -125,6 +130,7 @@ way in 61 minutes, with the same two steps failed and the top open on size alone
 after the RTL change for size, in 51 minutes with targets-check alone failed and the top open on
 its drc tool row alone (runs/top_size.rst). At `0abc9d6`, on the 159.84 um cluster outline and
 with the ECO stages below, it ran in 59 minutes with the same result (runs/top_eco_corners.rst).
+`make view-optimism` was added after that run and was run alone on its databases.
 
 The top's final database comes from three ECO stages by default, which only swap threshold-voltage
 flavours on the routed database, so every wire stays: `eco` swaps the registers that start paths
