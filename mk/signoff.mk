@@ -5,7 +5,7 @@ SIGNOFF_STEPS ?= cluster-signoff top-signoff nested-drc-check reset-xcheck scan-
 .PHONY: signoff top-signoff
 
 # Sign off the routed top on the signed-off cluster
-top-signoff: top-gds
+top-signoff: top-gds top-final-corners
 	$(SIGNOFF) run $(TOP_SIGNOFF) -j $(THREADS) $(SIGNOFF_FLAGS)
 
 # Run every step, then list the ones that failed

@@ -145,6 +145,16 @@ The ``final`` stage still times both corners in one run of OpenROAD, and reads +
 sign-off figure, and the one-corner figures are those of ``eco_hold`` and ``eco_slow``. The top's
 hold margin is thin: +2.8 ps in sign-off and +1.4 ps in flat timing.
 
+``make top-final-corners``, added after this run, times the final database and the final
+extraction one corner a session. On this run's final database it read the sign-off's figures:
+
+.. code-block:: text
+
+   slow alone: port budgets count from clk_fabric,u_fabric.stage1_data[273]$_DFF_P_/CLK, clk_join,u_collector.skid_data[20]$_DFF_P_/CLK
+   final_slow slow alone setup 15.3 ps, hold 2.8 ps
+   fast alone: port budgets count from clk_fabric,u_fabric.stage1_data[272]$_DFF_P_/CLK, clk_join,u_window.hold[7].word[108]$_DFF_P_/CLK
+   final_fast fast alone setup 203.4 ps, hold 2.8 ps
+
 Left open: placed cells (164,527 against about 117,000; 160,503 on the wider die, which had 1,013
 fewer cells in each cluster) and the drc tool row, both in ``signoff/pending``.
 

@@ -33,6 +33,7 @@ top-help:
 	@echo "make top-early          signoff's early checks on the placed top"
 	@echo "make top-picture        PNG of the placed top, macros and cell density"
 	@echo "make top-pin-check      pins' clearance to the straps and to each other on the placed top"
+	@echo "make top-final-corners  the final top timed at the slow and at the fast corner, one a session"
 	@echo "make top-views          abstract LEF and Liberty views of the final top"
 	@echo "make view-optimism      the cluster views' slack at the top against flat timing, pin by pin"
 
@@ -168,6 +169,22 @@ top-final: top-$(top_final_after)
 	@$(STAGE) final $(TOP_BUILD)/final.stamp $(TOP_BUILD)/logs/final.log \
 	  $(TOP_BUILD)/$(top_final_after).stamp flow/top/final.tcl $(TOP_INPUTS) $(TOP_BACKEND) -- \
 	  env $(TOP_ENV) CLUSTER_VIEWS=$(CLUSTER_VIEWS) FINAL_FROM=$(TOP_FINAL_FROM) $(TOP_OPENROAD) flow/top/final.tcl
+
+# The final database timed one corner a session, as sign-off times it; a report, which the final
+# stage's two-corner report is not (flow/top/final_corner.tcl)
+define top_final_corner
+.PHONY: top-final-$(1)
+top-final-$(1): top-final
+	@$$(STAGE) final_$(1) $$(TOP_BUILD)/final_$(1).stamp $$(TOP_BUILD)/logs/final_$(1).log \
+	  $$(TOP_BUILD)/final.stamp flow/top/final_corner.tcl flow/top/corner_alone.tcl $$(TOP_INPUTS) $$(TOP_BACKEND) -- \
+	  env $$(TOP_ENV) CLUSTER_VIEWS=$$(CLUSTER_VIEWS) FINAL_CORNER=$(1) $$(TOP_OPENROAD) flow/top/final_corner.tcl
+endef
+
+$(eval $(call top_final_corner,slow))
+$(eval $(call top_final_corner,fast))
+
+.PHONY: top-final-corners
+top-final-corners: top-final-slow top-final-fast
 
 # The sign-off database: the final DEF read back on the cluster's own LEF (flow/top/signoff_db.tcl)
 .PHONY: top-signoff-db

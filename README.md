@@ -141,8 +141,11 @@ data path's cells or the capturing clock's buffers; `eco_slow` times the result 
 alone and stops on negative setup or a pin over its slew or capacitance limit. `make
 top-eco-self-test` shows those checks stopping on bad inputs. The `final` stage's report still
 times both corners in one run, so its figures are not sign-off's (hold +5.9 ps FF there at
-`0abc9d6`, +2.8 ps in sign-off); the one-corner figures are in `reports/eco_hold.timing.txt` and
-`reports/eco_slow.timing.txt`. `make top-final TOP_FINAL_FROM=eco`
+`0abc9d6`, +2.8 ps in sign-off). `make top-final-corners`, which `make top-signoff` runs first,
+times the final database and its extraction one corner a session, as sign-off does, into
+`reports/final_slow.timing.txt` and `reports/final_fast.timing.txt`; on the final database of
+`0abc9d6` it reads setup +15.3 ps SS and hold +2.8 ps FF (`a_tdata[163]` into `u_stream_a`), as
+sign-off does. `make top-final TOP_FINAL_FROM=eco`
 takes the first ECO stage alone, `TOP_FINAL_FROM=route` the routed database as it is. An earlier
 ECO that added cells and routed again stopped on DRT-1231 and then ended with 4,363 violations
 (runs/top_eco.rst). `make top-pin-check` checks the placed top's pins against the straps and each
