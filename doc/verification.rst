@@ -513,8 +513,8 @@ Checks beside sign-off
 ----------------------
 
 Four scripts of the project check what the sign-off command does not, and ``make signoff`` runs
-them after both levels' sign-off, beside the four-state reset check above and a report of the
-cluster views' accuracy. Each has a self-test on bad inputs, run by ``make
+them after both levels' sign-off, beside the four-state reset check above and two reports of
+the Liberty views' accuracy. Each has a self-test on bad inputs, run by ``make
 signoff-self-tests``, which passes only when every bad input fails.
 
 .. list-table::
@@ -550,6 +550,16 @@ signoff-self-tests``, which passes only when every bad input fails.
        fails only when it cannot measure: a missing input, a failed session, a pin without a
        flat path or an unparsed line.
      - a missing view, an estimate that does not set the allowance
+   * - ``make view-harness``
+     - A report, not a check. Times each level in a harness module at SS, TT and FF in ``sta``,
+       once on its Liberty view and once on its netlist and SPEF (the top's with the clusters'
+       netlists and SPEF inside), under the level's functional constraints with every port
+       budget counted from the clock's edge at the port, and tabulates each port's setup and
+       hold slack on the view less that on the netlist, by corner and port group. Ports that
+       the netlist leaves unconnected are listed and left out. It fails only when it cannot
+       measure: a missing input, a failed session, a port timed on one side only, different
+       ports on the two sides or an unparsed line.
+     - a missing view, a netlist without the level's module
    * - ``make targets-check``
      - Measures cluster utilization, the channels between the clusters, the SLVT share, the chain
        lengths, the placed cell count against 117,000 and the macro count on both levels'

@@ -36,6 +36,7 @@ top-help:
 	@echo "make top-final-corners  the final top timed at the slow and at the fast corner, one a session"
 	@echo "make top-views          abstract LEF and Liberty views of the final top"
 	@echo "make view-optimism      the cluster views' slack at the top against flat timing, pin by pin"
+	@echo "make view-harness       each level's Liberty views against its netlists in a harness, port by port"
 
 # ------------------------------------------------------------------------------
 # Top: synthesis
