@@ -216,6 +216,8 @@ made the block unbuildable.
        optimistic by up to 13.4 ps of hold into the clusters at FF (19.7 ps at SS) and 7.6 ps of
        setup out of them, for which no stage allows. Flat timing judges those paths and passes;
        the +1.4 ps FF above is such a path. A rebuild of the top should repair with allowances
-       for both.
-     - flow/top/estimate.tcl, ``make flat-timing``, ``make view-optimism``,
+       for both. The top's own views, timed against their netlists in a harness, overstate
+       slack by up to 58.5 ps of setup and 94.2 ps of hold at SS (59.0 ps of hold at FF); the
+       integration notes give the margin by port group.
+     - flow/top/estimate.tcl, ``make flat-timing``, ``make view-optimism``, ``make view-harness``,
        runs/top_grt_rc.rst, runs/top_eco_corners.rst, runs/top_view_optimism.rst

@@ -43,12 +43,60 @@ every view the slow clock-to-output, and a driving cell adds its delay to every 
 views are written with the cluster's view of the same corner. The kit has one set of extraction
 rules, so each level has one SPEF, and sign-off extracts its own parasitics for each corner.
 The models hold the inner delays without the SDC's 5% derates and at no input slew, so they
-are optimistic against the netlist with its SPEF (doc/design_review.rst, D10). Measured pin by
-pin at the top (``make view-optimism``, runs/top_view_optimism.rst), the cluster's views read up
-to 31.9 ps more setup slack into the cluster at SS, 13.4 ps more hold slack into it at FF and
-19.7 ps at SS, and 7.6 ps more setup slack out of it. The top's own views were not measured this
-way, but they are written the same way. Time the block flat, or leave margin of that size at the
-block's ports, when the chip's budgets are tight.
+are optimistic against the netlist with its SPEF (doc/design_review.rst, D10). ``make
+view-harness`` times each view in a harness against its own netlist and SPEF (the top's with the
+clusters' netlists inside), port by port, under the level's constraints with every budget counted
+from the clock's edge at the port. The table gives the largest amount by which the top's views
+overstate the slack, by port group, on the final databases of ``0abc9d6``
+(runs/top_view_optimism.rst). A negative figure means the view understates it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Setup, SS
+     - Setup, FF
+     - Hold, SS
+     - Hold, FF
+   * - stream inputs (``a_*``, ``b_*``, ``m_tready``)
+     - 37.8 ps
+     - 19.8 ps
+     - 53.4 ps
+     - 32.6 ps
+   * - stream outputs (``a_tready``, ``b_tready``, ``m_*``)
+     - -36.4 ps
+     - -22.0 ps
+     - 78.2 ps
+     - 43.4 ps
+   * - fabric inputs (``fab_in_*``, ``rst_fabric_n``)
+     - 43.2 ps
+     - 24.4 ps
+     - 94.2 ps
+     - 59.0 ps
+   * - fabric outputs (``fab_out_*``)
+     - -8.0 ps
+     - -4.3 ps
+     - 35.5 ps
+     - 17.2 ps
+   * - ``scan_in``, ``scan_enable``
+     - 58.5 ps
+     - 34.5 ps
+     - 62.0 ps
+     - 32.5 ps
+   * - ``scan_out``
+     - -16.5 ps
+     - -10.2 ps
+     - 74.3 ps
+     - 38.6 ps
+
+Keep that much margin at the engine's ports when you time it on its views, or time it flat with
+its netlists. ``rst_join_n`` is left out of the table: the constraints bound it with a maximum
+delay that ignores the clock latency, which a Liberty view cannot carry, so keep that exception
+on it at the chip level. The cluster's views, measured the same way, overstate setup slack at
+their inputs by up to 35.3 ps at SS and hold slack by up to 28.0 ps at SS and 13.8 ps at FF.
+Inside the engine, at the top, ``make view-optimism`` compares them with flat timing of both
+levels: there they read up to 31.9 ps more setup slack into a cluster at SS, 13.4 ps more hold
+slack into it at FF and 7.6 ps more setup slack out of it.
 
 The SRAM macros are the kit's fakeram and fakeregfile cells. They have no layout, so they are
 empty cells in both GDS files, and their LEF and Liberty come from the kit. The SDC files take

@@ -506,3 +506,12 @@ detailed routing.
      -
      -
      -
+   * - ``top_view_optimism`` (``make view-harness`` on the same databases)
+     - both
+     - each level's Liberty views against its netlists in a harness, SS, TT and FF
+     - top views up to 58.5 ps optimistic at SS (inputs), cluster views up to 35.3 ps
+     -
+     - top views up to 94.2 ps optimistic at SS, 59.0 ps at FF; cluster views 28.0 ps, 13.8 ps
+     -
+     -
+     -

@@ -1,5 +1,5 @@
-The cluster's views against flat timing, pin by pin
-===================================================
+The hand-off views against flat timing and against their netlists
+==================================================================
 
 The top is signed off on the cluster's Liberty views, and flat timing of both routed levels
 passes. At ``0abc9d6`` the two disagreed on the worst hold path into a cluster: the top on the
@@ -73,3 +73,57 @@ global and detailed route of the top, about five hours with the ECO stages, and 
 Not measured: the typical corner, the shift mode, pins whose slack on the view is 80 ps or more,
 and the top's own hand-off views, which are written the same way and should be expected to be
 optimistic in the same way at the engine's ports.
+
+Each level's views in a harness
+-------------------------------
+
+The measurement above covers the cluster's views inside the engine. The views that leave with
+the block, the top's above all, were not timed against their netlists at all.
+``make view-harness THREADS=2`` does that for both levels, on the same final databases, in 7
+minutes. It writes a harness module whose ports are the level's and which holds one instance of
+it, and times the harness at SS, TT and FF twice in ``sta``: once with the instance linked to the
+level's Liberty view of that corner, once to its netlist with its SPEF (for the top, the four
+clusters' netlists and SPEF inside it, as flat timing reads them). Both sessions read the level's
+functional constraints, with each port budget counted from its clock's edge at the port, since
+no register outside the instance gives a reference, and compare every port's worst setup and hold
+slack. The 56 unread TKEEP bits, which the top's netlist leaves unconnected, are left out, and no
+other port was timed on one side only. The drivers without parasitics are the floating ones of
+flat timing (923 at the top and 378 in each cluster) and the port nets' harness side.
+
+.. code-block:: text
+
+   join_cluster
+   corner   check  ports            count    worst    mean      view   netlist  worst port
+   slow     setup  all                416     35.3    18.3     -90.0     -86.2  scan_enable
+   slow     hold   all                416     28.0    19.4    -232.0    -243.7  scan_out[8]
+   typical  setup  all                416     24.6    12.3      74.0      76.5  scan_enable
+   typical  hold   all                416     18.7    13.3    -166.3    -173.9  scan_out[8]
+   fast     setup  all                416     18.9     9.0     167.5     169.7  scan_enable
+   fast     hold   all                416     13.8     9.6    -130.4    -135.5  scan_out[8]
+
+   merge_join
+   slow     setup  all               2194    388.8     0.9    -500.5    -470.8  rst_join_n
+   slow     setup  scan_in             84     58.5    33.6     671.9     658.4  scan_in[14]
+   slow     setup  fab_in_data        512     43.2    36.8     478.0     436.2  fab_in_data[494]
+   slow     setup  m_tdata            402    -36.4   -42.4    -375.1    -332.7  m_tdata[472]
+   slow     hold   all               2193     94.2    40.5    -425.3    -458.8  fab_in_data[407]
+   slow     hold   m_tkeep             64     78.2    70.6     699.8     632.1  m_tkeep[17]
+   fast     hold   all               2193     59.0    22.3    -232.6    -253.2  fab_in_data[407]
+   fast     hold   m_tkeep             64     43.4    39.6     374.5     336.5  m_tkeep[17]
+
+The slacks are large and often negative on both sides because the budgets count from the edge at
+the port, not from the registers' mean clock arrival as in sign-off; only the difference is the
+view's error. The cluster's views overstate setup at the inputs by about 30 ps at SS, as D10 and
+the in-context measurement found, and hold by up to 28.0 ps. The top's views are further off:
+up to 58.5 ps of setup at SS on the inputs and up to 94.2 ps of hold at SS (59.0 ps at FF) on
+the fabric inputs, and 78.2 ps of hold at SS on the joined stream's outputs. Setup at the
+outputs is understated by 4 to 58 ps, on the safe side. Two causes are known: the views' check
+arcs at the inputs carry none of the derates that the netlist's inner clock and data paths get,
+and the views are written at no input slew. The run does not split the error between them, and
+it found no cause for the hold error at the outputs, whose delay arcs are derated like the
+netlist's cells. ``rst_join_n`` reads 388.8 ps better on
+the view, because the constraints bound it with a maximum delay that ignores the clock latency,
+which the view cannot carry.
+
+doc/integration.rst gives the top's figures by port group, as the margin to keep at the
+engine's ports when it is timed on its views. Not measured: the shift mode.

@@ -116,8 +116,9 @@ the lane memories nested in the clusters (`make nested-drc-check`, which stands 
 command's top-level drc there), runs the four-state reset check (`make reset-xcheck`), the scan
 shift simulation of both final netlists (`make scan-shift`), flat timing across the hierarchy in
 `sta` (`make flat-timing`), a report of the cluster views' optimism against flat timing, pin by
-pin (`make view-optimism`, which fails only when it cannot measure), and the targets that the
-command does not measure (`make targets-check`), and lists the steps that failed. `make signoff-self-tests` shows each own check
+pin (`make view-optimism`), a report of each level's Liberty views against its netlists in a
+harness (`make view-harness`; both reports fail only when they cannot measure), and the targets
+that the command does not measure (`make targets-check`), and lists the steps that failed. `make signoff-self-tests` shows each own check
 failing on its bad inputs. At `83c3623`, `make signoff` ran every step on a clean clone and ended
 with the top's sign-off, flat timing and the targets check failing (runs/top_make_signoff.rst).
 At `62e26ea` its steps were run on a clean clone as separate targets, the cluster's first and the
@@ -130,7 +131,8 @@ way in 61 minutes, with the same two steps failed and the top open on size alone
 after the RTL change for size, in 51 minutes with targets-check alone failed and the top open on
 its drc tool row alone (runs/top_size.rst). At `0abc9d6`, on the 159.84 um cluster outline and
 with the ECO stages below, it ran in 59 minutes with the same result (runs/top_eco_corners.rst).
-`make view-optimism` was added after that run and was run alone on its databases.
+`make view-optimism`, `make view-harness` and `make top-final-corners` were added after that run
+and were run alone on its databases (runs/top_view_optimism.rst).
 
 The top's final database comes from three ECO stages by default, which only swap threshold-voltage
 flavours on the routed database, so every wire stays: `eco` swaps the registers that start paths
@@ -157,7 +159,10 @@ checksum list (doc/integration.rst, Hand-off views). The top's LEF and Liberty v
 `make top-views`, one OpenROAD session a corner on the final database, as the cluster's do. It
 ran on the final databases of the run above and wrote all 19 files (runs/top_eco_corners.rst,
 After the run); the views are not read back by sign-off, which times the netlists and its own
-extraction.
+extraction. `make view-harness` times each level's views against its netlists: the top's
+overstate slack at its ports by up to 58.5 ps of setup and 94.2 ps of hold at SS (59.0 ps of
+hold at FF), and doc/integration.rst gives the margin to keep by port group
+(runs/top_view_optimism.rst).
 
 ## Repository
 
