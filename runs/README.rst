@@ -515,3 +515,12 @@ detailed routing.
      -
      -
      -
+   * - ``top_eco_corners`` (``make signoff`` at ``8bb1070``, clean clone, same databases)
+     - both
+     - cluster SIGNOFF PASS; top SIGNOFF OPEN (drc, tool row); own checks and reports
+     - as at ``0abc9d6``; runs/signoff.csv unchanged
+     - 0
+     - as at ``0abc9d6``
+     - 0
+     - the same 52 M4.W.3 (tool row)
+     - 164,527 placed in all; targets-check fails on placed cells alone

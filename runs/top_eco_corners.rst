@@ -178,3 +178,11 @@ the target wrote all 19 files to ``build/handoff/``, and the six Liberty files r
 ``sta`` without an error. The top's clock-to-output on ``m_tdata[0]`` in the three views, at the
 smallest clock slew and load, is 638.6 ps slow, 447.9 ps typical and 339.0 ps fast, so each view holds its own
 corner. The views were not timed against the netlists.
+
+``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` ran again as one command on a clean clone of
+``8bb1070`` whose ``build`` link held this run's databases, with ``make top-final-corners`` and
+``make view-optimism`` among its steps, in 79 minutes (78 min 32 s) while other jobs shared the
+machine. Every stage was up to date. The verdicts were the same (cluster SIGNOFF PASS, 27 passed;
+top SIGNOFF OPEN, 28 passed, drc open on its tool row with the same 52 markers, in 2,981 s), the
+figures written to runs/signoff.csv were the same to the last digit, flat timing passed with the
+same slacks, and targets-check failed on placed cells alone (164,527).

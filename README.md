@@ -22,7 +22,9 @@ passed and only drc open, on its `tool:` row (52 M4.W.3 markers on the pins of a
 nested in a cluster, which the top's drc leaves empty; signoff is still 1.6d, and `make
 nested-drc-check` stands in and passes). Size, setup (+15.3 ps SS), hold (+2.8 ps FF), slew,
 clocks, IR (1.45%), lvs, rtl and equiv pass at the top, and flat timing across both levels passes
-(+14.1 ps SS, +1.4 ps FF). The top is signed off on the cluster's Liberty views, which read up to
+(+14.1 ps SS, +1.4 ps FF). `make signoff` ran again on a clean clone of `8bb1070`, with the steps
+added since, on the same databases, in 79 minutes: the same verdicts, every figure that it
+records in runs/signoff.csv the same, and targets-check again alone failed. The top is signed off on the cluster's Liberty views, which read up to
 13.4 ps more hold slack into the clusters at FF than flat timing, and 7.6 ps more setup slack out
 of them; the top's repair stages allow only for setup into the clusters (32 ps, enough for the
 31.9 ps measured), so flat timing is what judges those paths, and the +1.4 ps FF is one of them
@@ -131,8 +133,9 @@ way in 61 minutes, with the same two steps failed and the top open on size alone
 after the RTL change for size, in 51 minutes with targets-check alone failed and the top open on
 its drc tool row alone (runs/top_size.rst). At `0abc9d6`, on the 159.84 um cluster outline and
 with the ECO stages below, it ran in 59 minutes with the same result (runs/top_eco_corners.rst).
-`make view-optimism`, `make view-harness` and `make top-final-corners` were added after that run
-and were run alone on its databases (runs/top_view_optimism.rst).
+`make view-optimism` and `make top-final-corners` were added after that run, and `make signoff`
+ran them at `8bb1070` on the same databases in 79 minutes with the same result; `make
+view-harness`, added after that, was run alone on them (runs/top_view_optimism.rst).
 
 The top's final database comes from three ECO stages by default, which only swap threshold-voltage
 flavours on the routed database, so every wire stays: `eco` swaps the registers that start paths
