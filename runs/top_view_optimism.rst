@@ -119,9 +119,13 @@ up to 58.5 ps of setup at SS on the inputs and up to 94.2 ps of hold at SS (59.0
 the fabric inputs, and 78.2 ps of hold at SS on the joined stream's outputs. Setup at the
 outputs is understated by 4 to 58 ps, on the safe side. Two causes are known: the views' check
 arcs at the inputs carry none of the derates that the netlist's inner clock and data paths get,
-and the views are written at no input slew. The run does not split the error between them, and
-it found no cause for the hold error at the outputs, whose delay arcs are derated like the
-netlist's cells. ``rst_join_n`` reads 388.8 ps better on
+and the views are written at no input slew; the run does not split the error between them. At
+the outputs, each arc holds one clock-to-output table, which serves the early path as well as the
+late one. For ``m_tkeep[17]`` at FF the fast view's table gives about 419 ps at the port's load,
+the netlist's late path without its 5% derate (438.2 / 1.05 = 417.3 ps), while the netlist's
+early path reaches the port at 374.3 ps, through the earliest clock arrival at the launching
+register. The view's early arrival there is 417.7 ps, so it overstates hold by 43 ps and
+understates setup. ``rst_join_n`` reads 388.8 ps better on
 the view, because the constraints bound it with a maximum delay that ignores the clock latency,
 which the view cannot carry.
 
