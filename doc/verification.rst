@@ -514,7 +514,8 @@ Checks beside sign-off
 
 Four scripts of the project check what the sign-off command does not, and ``make signoff`` runs
 them after both levels' sign-off, beside the four-state reset check above and two reports of
-the Liberty views' accuracy. Each has a self-test on bad inputs, run by ``make
+the Liberty views' accuracy and a count of the placed cells by origin (``make cell-census``,
+which reads both final databases and fails only on a missing one). Each has a self-test on bad inputs, run by ``make
 signoff-self-tests``, which passes only when every bad input fails.
 
 .. list-table::

@@ -1,6 +1,6 @@
 # Full sign-off of every level, with the project's own checks
 
-SIGNOFF_STEPS ?= cluster-signoff top-signoff nested-drc-check reset-xcheck scan-shift flat-timing view-optimism view-harness targets-check
+SIGNOFF_STEPS ?= cluster-signoff top-signoff nested-drc-check reset-xcheck scan-shift flat-timing view-optimism view-harness cell-census targets-check
 
 .PHONY: signoff top-signoff
 
@@ -26,7 +26,7 @@ signoff:
 # Show each own check failing on its bad inputs
 .PHONY: signoff-self-tests
 signoff-self-tests: scan-shift-self-test flat-timing-self-test view-optimism-self-test view-harness-self-test \
-	targets-self-test nested-drc-self-test top-eco-self-test
+	targets-self-test cell-census-self-test nested-drc-self-test top-eco-self-test
 	@echo "signoff-self-tests: every own check failed on its bad inputs"
 
 # Draw the static drop maps of sign-off's ir runs, red at each level's limit

@@ -22,3 +22,20 @@ targets-self-test:
 	@echo "check: target check on bad inputs"
 	mkdir -p $(TARGETS_BUILD)
 	$(TARGETS_CHECK) --self-test --scratch $(TARGETS_BUILD)/self_test
+
+# Count each level's placed cells by the stage that added them, and what the hold buffers drive
+CENSUS_BUILD ?= build/cell_census
+.PHONY: cell-census cell-census-self-test
+cell-census:
+	mkdir -p $(CENSUS_BUILD)
+	CENSUS_ODB=$(TOP_CHECK_ODB) CENSUS_OUT=$(CENSUS_BUILD)/merge_join.txt openroad -exit -no_init scripts/cell_census.tcl
+	CENSUS_ODB=$(CLUSTER_CHECK_ODB) CENSUS_OUT=$(CENSUS_BUILD)/join_cluster.txt openroad -exit -no_init scripts/cell_census.tcl
+	@cat $(CENSUS_BUILD)/merge_join.txt $(CENSUS_BUILD)/join_cluster.txt
+
+# A missing database must fail
+cell-census-self-test:
+	mkdir -p $(CENSUS_BUILD)/self_test
+	! CENSUS_ODB=$(CENSUS_BUILD)/self_test/missing.odb CENSUS_OUT=$(CENSUS_BUILD)/self_test/missing.txt \
+	  openroad -exit -no_init scripts/cell_census.tcl > $(CENSUS_BUILD)/self_test/missing.log 2>&1
+	grep -q 'cell_census: missing' $(CENSUS_BUILD)/self_test/missing.log
+	@echo "cell-census-self-test: the bad input failed"

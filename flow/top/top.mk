@@ -37,6 +37,7 @@ top-help:
 	@echo "make top-views          abstract LEF and Liberty views of the final top"
 	@echo "make view-optimism      the cluster views' slack at the top against flat timing, pin by pin"
 	@echo "make view-harness       each level's Liberty views against its netlists in a harness, port by port"
+	@echo "make cell-census        each level's placed cells by the stage that added them"
 
 # ------------------------------------------------------------------------------
 # Top: synthesis
