@@ -73,7 +73,10 @@ At four lanes the routed cluster holds 22,072 cells and the top 59,290 at its pl
 (with the RTL change for the size check and the cluster outline of 159.84 um, RTL freeze below;
 the flow of ``0abc9d6``), so the engine has 4 x 22,072 + 59,290 = 147,578 cells at placement. The
 tree, repair and hold buffers take the top to 76,239 cells in its final database, and the engine
-to 164,527 (runs/top_eco_corners.rst). Three lanes would scale the cluster to
+to 164,527 (runs/top_eco_corners.rst). Of those, the logic cells, registers, clock gates,
+inverters and ties are 117,860 (50,016 at the top and 16,961 in each cluster), and the other
+46,667 are buffers, tree cells and 20,643 hold buffers that the flow adds (``make cell-census``,
+runs/cell_census.rst). Three lanes would scale the cluster to
 about 3/4 x 22,072 = 16,550 cells and remove four of the sixteen lane readers (at most about
 1,040 cells each) from the top, giving about 4 x 16,550 + 55,100 = 121,300. That estimate is
 nearer 117,000, so the rule points to three lanes. (On the first outline, 162.0 um, the counts

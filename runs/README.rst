@@ -524,3 +524,12 @@ detailed routing.
      - 0
      - the same 52 M4.W.3 (tool row)
      - 164,527 placed in all; targets-check fails on placed cells alone
+   * - ``cell_census`` (``make cell-census`` on the databases of ``0abc9d6``)
+     - both
+     - placed cells by origin
+     -
+     -
+     -
+     -
+     -
+     - 164,527 = 117,860 logic, registers, inverters, ties + 46,667 added by the flow (20,643 hold buffers)

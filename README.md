@@ -71,7 +71,7 @@ netlists; the other figures come from the records in `runs/`.
 | SLVT share | <= 32% of cells | cluster 0.52%, top 5.28%, whole 2.73% | targets | met |
 | Scan chains | <= 400 flops, every chain flushes | cluster 12 of 341-342; top 84 of 341-381 (48 through the clusters); every chain returned its pattern on both final netlists | targets, scan shift | met |
 | Static IR drop | cluster 0.6%, top 1.8% at virus power | cluster 0.37% VSS, 0.27% VDD; top 1.45% VDD, 1.40% VSS at 271.9 mW | cluster sign-off, top sign-off | met |
-| Placed cells | about 117,000 | 76,239 + 4 x 22,072 = 164,527 (160,503 on the 162.0 um outline at `1e14cbc`, 169,706 before the RTL change for size) | targets | open |
+| Placed cells | about 117,000 | 76,239 + 4 x 22,072 = 164,527 (160,503 on the 162.0 um outline at `1e14cbc`, 169,706 before the RTL change for size); 117,860 logic cells, registers, inverters and ties, and 46,667 buffers, tree cells and hold buffers that the flow adds (`make cell-census`, runs/cell_census.rst) | targets | open |
 | Top size | 51,000 logic cells in synthesis | 49,309 (60,221 before the RTL change of `9e19939`, runs/top_synth.rst) | top sign-off | met |
 | SRAM macros | 25 | 8 + 1 at the top, 4 x 4 in the clusters | targets | met |
 | DRC, LVS | clean | cluster 0 markers, LVS clean; top: router 0 violations, LVS passes (7 of 7), drc holds 52 M4.W.3 markers, all on a lane memory nested in `u_cluster_2`, which the top-level drc leaves empty (tool row; `make nested-drc-check` stands in and passes, 52 of 52 on the nested macro's pins) | cluster sign-off, top sign-off | met at the cluster; top open (tool row) |
@@ -119,7 +119,8 @@ command's top-level drc there), runs the four-state reset check (`make reset-xch
 shift simulation of both final netlists (`make scan-shift`), flat timing across the hierarchy in
 `sta` (`make flat-timing`), a report of the cluster views' optimism against flat timing, pin by
 pin (`make view-optimism`), a report of each level's Liberty views against its netlists in a
-harness (`make view-harness`; both reports fail only when they cannot measure), and the targets
+harness (`make view-harness`), a count of each level's placed cells by the stage that added them
+(`make cell-census`; these three reports fail only when they cannot measure), and the targets
 that the command does not measure (`make targets-check`), and lists the steps that failed. `make signoff-self-tests` shows each own check
 failing on its bad inputs. At `83c3623`, `make signoff` ran every step on a clean clone and ended
 with the top's sign-off, flat timing and the targets check failing (runs/top_make_signoff.rst).
@@ -135,7 +136,8 @@ its drc tool row alone (runs/top_size.rst). At `0abc9d6`, on the 159.84 um clust
 with the ECO stages below, it ran in 59 minutes with the same result (runs/top_eco_corners.rst).
 `make view-optimism` and `make top-final-corners` were added after that run, and `make signoff`
 ran them at `8bb1070` on the same databases in 79 minutes with the same result; `make
-view-harness`, added after that, was run alone on them (runs/top_view_optimism.rst).
+view-harness` and `make cell-census`, added after that, were run alone on them
+(runs/top_view_optimism.rst, runs/cell_census.rst).
 
 The top's final database comes from three ECO stages by default, which only swap threshold-voltage
 flavours on the routed database, so every wire stays: `eco` swaps the registers that start paths
