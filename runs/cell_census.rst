@@ -43,12 +43,32 @@ buffers, 12,304 of them at the top with its long wires across a 332 um die, and 
 cells and port buffers. The
 largest group that one change could reduce is the hold buffers on the scan path: 3,490 hold
 buffers at the top and 1,125 in each cluster drive a scan input alone, 7,990 in the engine. The
-census does not follow the buffers that drive another hold buffer (2,344 at the top and 767 in
-each cluster) to their end, so the scan path's whole share is not known. The chains
-are stitched in placement order before the clock tree, so neighbouring flops on a chain can hang
-from different clock buffers. Stitching them again after the tree, in the order of their clock
-buffers, would remove part of that skew; it was not tried, because it changes every stage from
-the clock tree on at both levels.
+census also follows each scan flop's SI back through its hold buffers to the scan flop that
+drives it, and asks whether both hang on one clock net:
+
+.. code-block:: text
+
+   scan inputs by their link, and hold buffers on the link (3 for three or more)
+   merge_join                              0        1        2        3
+   one clock net                        3925        0        0        0
+   two clock nets                       4735     2770      624      320
+   from a port, pin or other cell       1173       50        0        0
+   join_cluster
+   one clock net                        1174        0        0        0
+   two clock nets                       1670     1003       89       23
+   from a port, pin or other cell        122       12        0        0
+
+No link between two flops on one clock net has a hold buffer. Every other link with one joins
+flops on two clock nets, but for 50 at the top and 12 in each cluster that start at a port, a
+pin or another cell. The hold buffers on scan links come to at least 5,028 at the top
+and 1,262 in each cluster, at least 10,076 in the engine. The chains are stitched in placement
+order before the clock tree, so neighbouring flops on a chain often hang from different clock
+nets (8,449 of the top's 12,374 flop-to-flop links). Stitching each chain again after the tree,
+its flops grouped by clock net, would leave one two-net link for each clock net that a chain
+passes. That was not built: it moves the scan stitch after the clock tree at both levels and
+needs every stage from there on again, both routes included, which does not fit in one run of
+the flow here. Even with every scan hold buffer gone, the engine would place about 154,450
+cells, 1.32 times the target.
 
 So the placed count's excess over the target lies in what the flow adds to the netlist, above all
 on the 13,597 registers of the spine, which the plan counted at 17,000 cells in all

@@ -86,6 +86,36 @@ if {!$total} {
   error "cell_census: [$block getName] has no placed cell"
 }
 
+# Count the scan links between two scan flops by whether both hang on one clock net, and by the
+# hold buffers between them
+proc link_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+set links [dict create]
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  set net [[$inst findITerm SI] getNet]
+  if {$net eq "NULL"} continue
+  set buffers 0
+  set driver [link_driver $net]
+  while {$driver ne "" && [regexp {^hold\d} [[$driver getInst] getName]]} {
+    incr buffers
+    set driver [link_driver [[[$driver getInst] findITerm A] getNet]]
+  }
+  if {$driver eq "" || ![string match SDFH* [[[$driver getInst] getMaster] getName]]} {
+    dict incr links [list "from a port, pin or other cell" [expr {min($buffers, 3)}]]
+    continue
+  }
+  set clock [expr {[[$inst findITerm CLK] getNet] eq [[[$driver getInst] findITerm CLK] getNet] \
+                     ? "one clock net" : "two clock nets"}]
+  dict incr links [list $clock [expr {min($buffers, 3)}]]
+}
+
 # Write the census
 set file [open $out w]
 puts $file [format "%-32s %8s %7s" "origin" "cells" "share"]
@@ -102,6 +132,20 @@ puts $file ""
 puts $file "hold buffers by what they drive"
 foreach {sink count} [lsort -stride 2 -index 1 -integer -decreasing $sinks] {
   puts $file [format "%-32s %8d" $sink $count]
+}
+puts $file ""
+puts $file "scan inputs by their link, and hold buffers on the link (3 for three or more)"
+puts $file [format "%-32s %8s %8s %8s %8s" "link" "0" "1" "2" "3"]
+foreach kind {"one clock net" "two clock nets" "from a port, pin or other cell"} {
+  set row [format "%-32s" $kind]
+  foreach buffers {0 1 2 3} {
+    set count 0
+    if {[dict exists $links [list $kind $buffers]]} {
+      set count [dict get $links [list $kind $buffers]]
+    }
+    append row [format " %8d" $count]
+  }
+  puts $file $row
 }
 close $file
 puts "cell_census: [$block getName] has $total placed cells, written by origin to $out"
