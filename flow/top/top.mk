@@ -38,6 +38,7 @@ top-help:
 	@echo "make view-optimism      the cluster views' slack at the top against flat timing, pin by pin"
 	@echo "make view-harness       each level's Liberty views against its netlists in a harness, port by port"
 	@echo "make cell-census        each level's placed cells by the stage that added them"
+	@echo "make top-restitch-trial the top's chains stitched again after the tree, to the global route"
 
 # ------------------------------------------------------------------------------
 # Top: synthesis
@@ -149,6 +150,25 @@ $(eval $(call top_backend_stage,eco,extract,flow/top/estimate.tcl flow/top/slew_
 # sign-off times them (flow/top/corner_alone.tcl); eco_slow writes no database
 $(eval $(call top_backend_stage,eco_hold,eco,flow/top/corner_alone.tcl))
 $(eval $(call top_backend_stage,eco_slow,eco_hold,flow/top/corner_alone.tcl))
+
+# Trial: the chains stitched again after the tree (flow/top/scan_restitch.tcl), then the repair
+# and global route stages on it, in a build folder of its own; the flow itself is unchanged
+RESTITCH_BUILD ?= build/restitch_trial
+.PHONY: top-restitch-trial
+top-restitch-trial: top-global_route
+	mkdir -p $(RESTITCH_BUILD)/reports
+	env $(TOP_ENV) CLUSTER_VIEWS=$(CLUSTER_VIEWS) BUILD_DIR=$(RESTITCH_BUILD) RESTITCH_FROM=$(TOP_BUILD) \
+	  $(TOP_OPENROAD) flow/top/scan_restitch.tcl > $(RESTITCH_BUILD)/scan_restitch.log 2>&1
+	env $(TOP_ENV) CLUSTER_VIEWS=$(CLUSTER_VIEWS) BUILD_DIR=$(RESTITCH_BUILD) \
+	  $(TOP_OPENROAD) flow/top/repair.tcl > $(RESTITCH_BUILD)/repair.log 2>&1
+	env $(TOP_ENV) CLUSTER_VIEWS=$(CLUSTER_VIEWS) BUILD_DIR=$(RESTITCH_BUILD) \
+	  $(TOP_OPENROAD) flow/top/global_route.tcl > $(RESTITCH_BUILD)/global_route.log 2>&1
+	CENSUS_ODB=$(TOP_BUILD)/global_route.odb CENSUS_OUT=$(RESTITCH_BUILD)/census_before.txt \
+	  openroad -exit -no_init scripts/cell_census.tcl
+	CENSUS_ODB=$(RESTITCH_BUILD)/global_route.odb CENSUS_OUT=$(RESTITCH_BUILD)/census_after.txt \
+	  openroad -exit -no_init scripts/cell_census.tcl
+	@grep -h '^scan_restitch:' $(RESTITCH_BUILD)/scan_restitch.log
+	@grep -h '^global_route \(slow\|fast\) setup' $(TOP_BUILD)/logs/global_route.log $(RESTITCH_BUILD)/global_route.log
 
 # The ECO stages' own checks, each seen to stop on a bad input (flow/top/eco_self_test.tcl)
 .PHONY: top-eco-self-test
