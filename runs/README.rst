@@ -533,3 +533,12 @@ detailed routing.
      -
      -
      - 164,527 = 117,860 logic, registers, inverters, ties + 46,667 added by the flow (20,643 hold buffers)
+   * - ``top_scan_restitch`` (trial: the top's chains stitched again after the tree)
+     - top
+     - repair and global route on the restitched tree stage of ``0abc9d6``
+     - -3.5 ps (global-route parasitics; +3.5 ps in the flow)
+     -
+     - +9.2 ps FF (+10.4 ps in the flow)
+     - 0
+     -
+     - 73,689 top cells (76,239 in the flow), 6,583 hold buffers (9,167)
