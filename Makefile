@@ -52,6 +52,7 @@ help:
 	@echo "make cluster-early      signoff's early checks on the placed cluster"
 	@echo "make cluster-ir         static drop estimate of the placed cluster"
 	@echo "make cluster-views      abstract LEF and Liberty views of the final cluster"
+	@echo "make cluster-restitch-trial  the cluster's chains stitched again after the tree, to the global route"
 	@echo "make handoff            GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in build/handoff"
 
 # ------------------------------------------------------------------------------
@@ -115,6 +116,25 @@ $(eval $(call cluster_stage,route,fill))
 $(eval $(call cluster_stage,extract,route))
 $(eval $(call cluster_stage,eco,extract,flow/cluster/corners.tcl flow/common/eco_route.tcl))
 $(eval $(call cluster_stage,final,eco,flow/cluster/corners.tcl))
+
+# Trial: the cluster's chains stitched again after the tree (flow/common/scan_restitch.tcl), then
+# the repair and global route stages on it, in a build folder of its own; the flow is unchanged
+CLUSTER_RESTITCH_BUILD ?= build/cluster_restitch_trial
+.PHONY: cluster-restitch-trial
+cluster-restitch-trial: cluster-global_route
+	mkdir -p $(CLUSTER_RESTITCH_BUILD)/reports
+	env $(CLUSTER_ENV) BUILD_DIR=$(CLUSTER_RESTITCH_BUILD) RESTITCH_FROM=$(CLUSTER_BUILD) RESTITCH_LEVEL=cluster \
+	  $(CLUSTER_OPENROAD) flow/common/scan_restitch.tcl > $(CLUSTER_RESTITCH_BUILD)/scan_restitch.log 2>&1
+	env $(CLUSTER_ENV) BUILD_DIR=$(CLUSTER_RESTITCH_BUILD) \
+	  $(CLUSTER_OPENROAD) flow/cluster/repair.tcl > $(CLUSTER_RESTITCH_BUILD)/repair.log 2>&1
+	env $(CLUSTER_ENV) BUILD_DIR=$(CLUSTER_RESTITCH_BUILD) \
+	  $(CLUSTER_OPENROAD) flow/cluster/global_route.tcl > $(CLUSTER_RESTITCH_BUILD)/global_route.log 2>&1
+	CENSUS_ODB=$(CLUSTER_BUILD)/global_route.odb CENSUS_OUT=$(CLUSTER_RESTITCH_BUILD)/census_before.txt \
+	  openroad -exit -no_init scripts/cell_census.tcl
+	CENSUS_ODB=$(CLUSTER_RESTITCH_BUILD)/global_route.odb CENSUS_OUT=$(CLUSTER_RESTITCH_BUILD)/census_after.txt \
+	  openroad -exit -no_init scripts/cell_census.tcl
+	@grep -h '^scan_restitch:' $(CLUSTER_RESTITCH_BUILD)/scan_restitch.log
+	@grep -h '^global_route \(slow\|fast\) setup' $(CLUSTER_BUILD)/logs/global_route.log $(CLUSTER_RESTITCH_BUILD)/global_route.log
 
 # Stream the final DEF with the platform's KLayout setup
 # The .lyt names its LEFs relative to the DEF's folder, so it is generated for that folder,

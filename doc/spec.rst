@@ -77,8 +77,8 @@ to 164,527 (runs/top_eco_corners.rst). Of those, the logic cells, registers, clo
 inverters and ties are 117,860 (50,016 at the top and 16,961 in each cluster), and the other
 46,667 are buffers, tree cells and 20,643 hold buffers that the flow adds (``make cell-census``,
 runs/cell_census.rst). At least 10,076 of the hold buffers lie on scan links between flops on
-two clock nets, and a trial that stitched the top's chains again after the clock tree removed
-2,584 of the top's at the global route (runs/top_scan_restitch.rst). Three lanes would scale the cluster to
+two clock nets, and a trial that stitched both levels' chains again after the clock tree placed
+158,273 cells at the global route, 6,254 fewer (runs/top_scan_restitch.rst). Three lanes would scale the cluster to
 about 3/4 x 22,072 = 16,550 cells and remove four of the sixteen lane readers (at most about
 1,040 cells each) from the top, giving about 4 x 16,550 + 55,100 = 121,300. That estimate is
 nearer 117,000, so the rule points to three lanes. (On the first outline, 162.0 um, the counts

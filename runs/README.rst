@@ -542,3 +542,12 @@ detailed routing.
      - 0
      -
      - 73,689 top cells (76,239 in the flow), 6,583 hold buffers (9,167)
+   * - ``top_scan_restitch`` (trial: the cluster's chains stitched again after the tree)
+     - cluster
+     - repair and global route on the restitched tree stage of the cluster signed off at ``0abc9d6``
+     - +17.2 ps (global-route parasitics; +21.8 ps in the flow)
+     -
+     - +13.8 ps FF (+13.2 ps in the flow)
+     - 0
+     -
+     - 21,146 cells (22,072 in the flow), 1,943 hold buffers (2,869); 158,273 in the engine

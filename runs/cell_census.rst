@@ -64,8 +64,9 @@ pin or another cell. The hold buffers on scan links come to at least 5,028 at th
 and 1,262 in each cluster, at least 10,076 in the engine. The chains are stitched in placement
 order before the clock tree, so neighbouring flops on a chain often hang from different clock
 nets (8,449 of the top's 12,374 flop-to-flop links). Stitching each chain again after the tree,
-its flops grouped by clock net, was tried on the top's chains up to the global route: it removed
-2,584 of the top's hold buffers there, and was not taken further (runs/top_scan_restitch.rst).
+its flops grouped by clock net, was tried on both levels up to the global route: it removed
+2,584 hold buffers at the top and 926 in the cluster there, and was not taken further
+(runs/top_scan_restitch.rst).
 Even with every scan hold buffer gone, the engine would place about 154,450
 cells, 1.32 times the target.
 

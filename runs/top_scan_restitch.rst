@@ -1,5 +1,5 @@
-Top: scan chains stitched again after the clock tree, a trial to the global route
-=================================================================================
+Scan chains stitched again after the clock tree, a trial to the global route
+============================================================================
 
 ``make cell-census`` found no hold buffer on a scan link between two flops on one clock net, and
 at least 5,028 of the top's 9,167 hold buffers on links between flops on two clock nets
@@ -7,10 +7,12 @@ at least 5,028 of the top's 9,167 hold buffers on links between flops on two clo
 tree, so about two links in three join flops on different clock nets. This trial stitches the
 top's 36 own chains again on the tree stage's database, keeping each chain's flops, ports and
 length, and orders each chain clock net by clock net: the net with the flop nearest the last
-one placed comes next, and its flops follow nearest first (``flow/top/scan_restitch.tcl``). The
-repair and global route stages then ran on it unchanged, in a build folder of its own
+one placed comes next, and its flops follow nearest first (``flow/common/scan_restitch.tcl``).
+The repair and global route stages then ran on it unchanged, in a build folder of its own
 (``make top-restitch-trial``, 12 threads, on the tree stage of the databases signed off at
-``0abc9d6``). The flow itself is unchanged, and nothing after the global route was run.
+``0abc9d6``). The cluster's 12 chains were then stitched again the same way (``make
+cluster-restitch-trial``). The flow itself is unchanged, and nothing after the global route was
+run. Each trial was run twice from the committed scripts with the same figures.
 
 .. code-block:: text
 
@@ -55,9 +57,44 @@ RSZ-0064 at -4.0 ps against its 15 ps margin, and the global route stage's repai
 to +9.2 ps. The ECO stages mend setup misses of that size by flavour swaps on the routed
 database, but that was not run.
 
-Not run, and why: the route, the ECO stages and sign-off of a top so built take about six hours
-on this machine, more than was left. The clusters' chains, which hold 1,262 hold buffers each on
-scan links between two clock nets, were not stitched again. Even with the top's saving and a
-like share in the clusters, about 5,000 cells in all (an estimate), the engine would place
-about 159,500 cells against about 117,000, so the placed-cell target stays open on the spine's
-size.
+The cluster
+-----------
+
+.. code-block:: text
+
+   scan_restitch: 12 chains, links between two clock nets 2881 before, 659 after; 0 branch nets removed
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Flow (``d023503``)
+     - Chains stitched after the tree
+   * - hold endpoints at the repair stage, FF
+     - 663
+     - 577
+   * - cluster cells after the global route
+     - 22,072
+     - 21,146
+   * - hold buffers
+     - 2,869
+     - 1,943
+   * - scan links between flops on two clock nets (with a hold buffer)
+     - 2,785 (1,115)
+     - 659 (209)
+   * - setup at SS / hold at FF, global route parasitics
+     - +21.8 ps / +13.2 ps
+     - +17.2 ps / +13.8 ps
+   * - wire length, overflow
+     - 168,924 um, 0
+     - 168,331 um, 0
+
+In the cluster the trial removes 926 hold buffers, 4.2% of its cells, with less wire, and keeps
+its timing margins. The routed cluster would hold fewer cells in the same outline, so its
+utilization would fall below the 54.41% signed off; that was not measured.
+
+Together, with the four clusters, the trial places 73,689 + 4 x 21,146 = 158,273 cells at the
+global route against 164,527, 6,254 fewer, still 1.35 times the 117,000 asked, so the
+placed-cell target stays open on the spine's size. Not run, and why: routing, the ECO stages
+and sign-off of both levels so built take about seven hours on this machine, more than was
+left. Neither trial was taken into the flow, which still stitches before the tree.

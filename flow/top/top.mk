@@ -151,14 +151,14 @@ $(eval $(call top_backend_stage,eco,extract,flow/top/estimate.tcl flow/top/slew_
 $(eval $(call top_backend_stage,eco_hold,eco,flow/top/corner_alone.tcl))
 $(eval $(call top_backend_stage,eco_slow,eco_hold,flow/top/corner_alone.tcl))
 
-# Trial: the chains stitched again after the tree (flow/top/scan_restitch.tcl), then the repair
+# Trial: the chains stitched again after the tree (flow/common/scan_restitch.tcl), then the repair
 # and global route stages on it, in a build folder of its own; the flow itself is unchanged
 RESTITCH_BUILD ?= build/restitch_trial
 .PHONY: top-restitch-trial
 top-restitch-trial: top-global_route
 	mkdir -p $(RESTITCH_BUILD)/reports
 	env $(TOP_ENV) CLUSTER_VIEWS=$(CLUSTER_VIEWS) BUILD_DIR=$(RESTITCH_BUILD) RESTITCH_FROM=$(TOP_BUILD) \
-	  $(TOP_OPENROAD) flow/top/scan_restitch.tcl > $(RESTITCH_BUILD)/scan_restitch.log 2>&1
+	  RESTITCH_LEVEL=top $(TOP_OPENROAD) flow/common/scan_restitch.tcl > $(RESTITCH_BUILD)/scan_restitch.log 2>&1
 	env $(TOP_ENV) CLUSTER_VIEWS=$(CLUSTER_VIEWS) BUILD_DIR=$(RESTITCH_BUILD) \
 	  $(TOP_OPENROAD) flow/top/repair.tcl > $(RESTITCH_BUILD)/repair.log 2>&1
 	env $(TOP_ENV) CLUSTER_VIEWS=$(CLUSTER_VIEWS) BUILD_DIR=$(RESTITCH_BUILD) \

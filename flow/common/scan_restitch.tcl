@@ -1,15 +1,16 @@
-# Merge-join top scan chains stitched again after the clock tree (a trial)
+# Scan chains stitched again after the clock tree (a trial)
 #
 # The scan stage deals the flops to chains by location before the tree, so neighbouring flops on
 # a chain often hang on different clock nets, and hold repair then buffers those links. This
 # trial keeps each chain's flops, ports and length and reorders the flops within the chain:
 # clock net by clock net, nearest net first, and nearest flop first within a net. It reads the
 # tree stage's database from RESTITCH_FROM and writes the result as the tree stage of BUILD_DIR,
-# so that the repair and global route stages can run on it there.
+# so that the level's repair and global route stages can run on it there. RESTITCH_LEVEL names
+# the level's folder of settings (top or cluster).
 
-source [file join [file dirname [info script]] settings.tcl]
-source [file join [file dirname [info script]] .. common open.tcl]
-source [file join [file dirname [info script]] .. common scan.tcl]
+source [file join [file dirname [info script]] .. $::env(RESTITCH_LEVEL) settings.tcl]
+source [file join [file dirname [info script]] open.tcl]
+source [file join [file dirname [info script]] scan.tcl]
 
 read_db $::env(RESTITCH_FROM)/cts.odb
 set block [ord::get_db_block]
@@ -137,7 +138,7 @@ proc two_net_links {flops} {
   return $count
 }
 
-# Reorder and rewire each chain of the top's own flops
+# Reorder and rewire each chain of the level's own flops
 set before_links 0
 set after_links 0
 set chains 0
@@ -151,7 +152,7 @@ foreach head $heads {
   set tail [lindex $flops end]
   set sink [tail_sink [[$tail findITerm QN] getNet]]
   if {$sink eq ""} {
-    # A segment that ends in a cluster's scan input is left as it is
+    # A segment that ends in a block's scan input is left as it is
     continue
   }
   incr chains
@@ -237,7 +238,7 @@ foreach head $heads {
   }
 }
 if {!$chains} {
-  error "scan_restitch: no chain of the top's own flops was found"
+  error "scan_restitch: no chain of the level's own flops was found"
 }
 puts [format "scan_restitch: %d chains, links between two clock nets %d before, %d after; %d branch nets removed" \
         $chains $before_links $after_links $pruned]

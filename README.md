@@ -71,7 +71,7 @@ netlists; the other figures come from the records in `runs/`.
 | SLVT share | <= 32% of cells | cluster 0.52%, top 5.28%, whole 2.73% | targets | met |
 | Scan chains | <= 400 flops, every chain flushes | cluster 12 of 341-342; top 84 of 341-381 (48 through the clusters); every chain returned its pattern on both final netlists | targets, scan shift | met |
 | Static IR drop | cluster 0.6%, top 1.8% at virus power | cluster 0.37% VSS, 0.27% VDD; top 1.45% VDD, 1.40% VSS at 271.9 mW | cluster sign-off, top sign-off | met |
-| Placed cells | about 117,000 | 76,239 + 4 x 22,072 = 164,527 (160,503 on the 162.0 um outline at `1e14cbc`, 169,706 before the RTL change for size); 117,860 logic cells, registers, inverters and ties, and 46,667 buffers, tree cells and hold buffers that the flow adds (`make cell-census`, runs/cell_census.rst); the top's chains stitched again after the tree gave 2,550 fewer top cells at the global route, a trial not taken to the route (runs/top_scan_restitch.rst) | targets | open |
+| Placed cells | about 117,000 | 76,239 + 4 x 22,072 = 164,527 (160,503 on the 162.0 um outline at `1e14cbc`, 169,706 before the RTL change for size); 117,860 logic cells, registers, inverters and ties, and 46,667 buffers, tree cells and hold buffers that the flow adds (`make cell-census`, runs/cell_census.rst); the chains stitched again after the tree gave 158,273 at the global route, a trial of both levels not taken to the route (runs/top_scan_restitch.rst) | targets | open |
 | Top size | 51,000 logic cells in synthesis | 49,309 (60,221 before the RTL change of `9e19939`, runs/top_synth.rst) | top sign-off | met |
 | SRAM macros | 25 | 8 + 1 at the top, 4 x 4 in the clusters | targets | met |
 | DRC, LVS | clean | cluster 0 markers, LVS clean; top: router 0 violations, LVS passes (7 of 7), drc holds 52 M4.W.3 markers, all on a lane memory nested in `u_cluster_2`, which the top-level drc leaves empty (tool row; `make nested-drc-check` stands in and passes, 52 of 52 on the nested macro's pins) | cluster sign-off, top sign-off | met at the cluster; top open (tool row) |
