@@ -15,25 +15,26 @@ all signal pins on the spine-facing top edge), drawn from its GDS by `scripts/la
 
 **Status: not signed off.** The RTL, the testbench and the reference model are complete and pass.
 Both levels are routed with no router violation and streamed to GDS, on the cluster outline of
-159.84 x 51.84 um that the measured growth gave (runs/join_cluster_outline.rst). `make signoff`
-ran as one command on a clean clone of `0abc9d6` in 59 minutes (runs/top_eco_corners.rst): the
-cluster gives **SIGNOFF PASS** (27 checks passed), and the top **SIGNOFF OPEN** with 28 checks
-passed and only drc open, on its `tool:` row (52 M4.W.3 markers on the pins of a lane memory
-nested in a cluster, which the top's drc leaves empty; signoff is still 1.6d, and `make
-nested-drc-check` stands in and passes). Size, setup (+15.3 ps SS), hold (+2.8 ps FF), slew,
-clocks, IR (1.45%), lvs, rtl and equiv pass at the top, and flat timing across both levels passes
-(+14.1 ps SS, +1.4 ps FF). `make signoff` ran again on a clean clone of `8bb1070`, with the steps
-added since, on the same databases, in 79 minutes: the same verdicts, every figure that it
-records in runs/signoff.csv the same, and targets-check again alone failed. The top is signed off on the cluster's Liberty views, which read up to
-13.4 ps more hold slack into the clusters at FF than flat timing, and 7.6 ps more setup slack out
-of them; the top's repair stages allow only for setup into the clusters (32 ps, enough for the
+159.84 x 51.84 um that the measured growth gave (runs/join_cluster_outline.rst). `make signoff` ran
+as one command on a clean clone of `0abc9d6` in 59 minutes (runs/top_eco_corners.rst): the cluster
+gives **SIGNOFF PASS** (27 checks passed), and the top **SIGNOFF OPEN** with 28 checks passed and
+only drc open, on its `tool:` row (52 M4.W.3 markers on the pins of a lane memory nested in a
+cluster, which the top's drc leaves empty; signoff is still 1.6d, and `make nested-drc-check` stands
+in and passes). Size, setup (+15.3 ps SS), hold (+2.8 ps FF), slew, clocks, IR (1.45%), lvs, rtl and
+equiv pass at the top, and flat timing across both levels passes (+14.1 ps SS, +1.4 ps FF). `make
+signoff` ran again on a clean clone of `8bb1070`, with the steps added since, on the same databases,
+in 79 minutes: the same verdicts, every figure that it records in runs/signoff.csv the same, and
+targets-check again alone failed. The top is signed off on the cluster's Liberty views, which read
+up to 13.4 ps more hold slack into the clusters at FF than flat timing, and 7.6 ps more setup slack
+out of them; the top's repair stages allow only for setup into the clusters (32 ps, enough for the
 31.9 ps measured), so flat timing is what judges those paths, and the +1.4 ps FF is one of them
-(`make view-optimism` on the databases of `0abc9d6`, runs/top_view_optimism.rst). The top's ECO stages now time hold at the fast corner alone and setup
-at the slow corner alone, as sign-off does, which found and mended the hold miss and the slew
-misses that the first top on this outline had. Open, each in `signoff/pending` with its figure
-and cause: the drc tool row, placed cells (164,527 against about 117,000) and the lane count that
-the sizing rule points to; `make signoff` ends with targets-check alone failed, on placed cells.
-Every figure in the table below is from this run unless the row says otherwise.
+(`make view-optimism` on the databases of `0abc9d6`, runs/top_view_optimism.rst). The top's ECO
+stages now time hold at the fast corner alone and setup at the slow corner alone, as sign-off does,
+which found and mended the hold miss and the slew misses that the first top on this outline had.
+Open, each in `signoff/pending` with its figure and cause: the drc tool row, placed cells (164,527
+against about 117,000) and the lane count that the sizing rule points to; `make signoff` ends with
+targets-check alone failed, on placed cells. Every figure in the table below is from the run at
+`0abc9d6`, which the run at `8bb1070` repeated, unless the row says otherwise.
 
 **RTL freeze** is declared at commit `9430690`, with the die then at 336.582 x 224.4 um (248.4 um
 high since the taller corridors, a floorplan change) and the cluster outline at 162.0 x 51.84 um
