@@ -34,6 +34,7 @@ cell-census:
 
 # A missing database must fail
 cell-census-self-test:
+	rm -rf $(CENSUS_BUILD)/self_test
 	mkdir -p $(CENSUS_BUILD)/self_test
 	! CENSUS_ODB=$(CENSUS_BUILD)/self_test/missing.odb CENSUS_OUT=$(CENSUS_BUILD)/self_test/missing.txt \
 	  openroad -exit -no_init scripts/cell_census.tcl > $(CENSUS_BUILD)/self_test/missing.log 2>&1

@@ -13,6 +13,7 @@ view-optimism:
 
 # Run each bad input, which must fail before any session starts
 view-optimism-self-test:
+	rm -rf $(VIEW_OPTIMISM_SELF_TEST)
 	mkdir -p $(VIEW_OPTIMISM_SELF_TEST)/no_views
 	! $(VIEW_OPTIMISM) --cluster-views $(VIEW_OPTIMISM_SELF_TEST)/no_views --out $(VIEW_OPTIMISM_SELF_TEST)/views \
 	  2> $(VIEW_OPTIMISM_SELF_TEST)/views.log
@@ -39,14 +40,15 @@ view-harness:
 
 # Run each bad input, which must fail before any session starts
 view-harness-self-test:
-	mkdir -p $(VIEW_HARNESS_SELF_TEST)/no_views
+	rm -rf $(VIEW_HARNESS_SELF_TEST)
+	mkdir -p $(VIEW_HARNESS_SELF_TEST)/no_views $(VIEW_HARNESS_SELF_TEST)/views_only
 	! $(VIEW_HARNESS) --kit $(CLUSTER_BUILD)/kit.tcl --design join_cluster --netlist $(CLUSTER_BUILD)/final.v \
 	  --spef $(CLUSTER_BUILD)/final.spef --views $(VIEW_HARNESS_SELF_TEST)/no_views --sdc $(CLUSTER_SDC) \
 	  --out $(VIEW_HARNESS_SELF_TEST)/views 2> $(VIEW_HARNESS_SELF_TEST)/views.log
 	grep -q 'missing .*join_cluster_slow.lib' $(VIEW_HARNESS_SELF_TEST)/views.log
-	cp $(CLUSTER_VIEWS)/join_cluster_*.lib $(VIEW_HARNESS_SELF_TEST)/no_views/
+	cp $(CLUSTER_VIEWS)/join_cluster_*.lib $(VIEW_HARNESS_SELF_TEST)/views_only/
 	! $(VIEW_HARNESS) --kit $(CLUSTER_BUILD)/kit.tcl --design join_cluster --netlist $(TOP_BUILD)/final.v \
-	  --spef $(CLUSTER_BUILD)/final.spef --views $(VIEW_HARNESS_SELF_TEST)/no_views --sdc $(CLUSTER_SDC) \
+	  --spef $(CLUSTER_BUILD)/final.spef --views $(VIEW_HARNESS_SELF_TEST)/views_only --sdc $(CLUSTER_SDC) \
 	  --out $(VIEW_HARNESS_SELF_TEST)/module 2> $(VIEW_HARNESS_SELF_TEST)/module.log
 	grep -q 'declares no port of module join_cluster' $(VIEW_HARNESS_SELF_TEST)/module.log
 	@echo "view-harness-self-test: every bad input failed"
