@@ -123,7 +123,8 @@ pin (`make view-optimism`), a report of each level's Liberty views against its n
 harness (`make view-harness`), a count of each level's placed cells by the stage that added them
 (`make cell-census`; these three reports fail only when they cannot measure), and the targets
 that the command does not measure (`make targets-check`), and lists the steps that failed. `make signoff-self-tests` shows each own check
-failing on its bad inputs. At `83c3623`, `make signoff` ran every step on a clean clone and ended
+failing on its bad inputs; with the three reports' self-tests added, it passed on the final
+databases of `0abc9d6` in 6.5 minutes at `2a75deb`. At `83c3623`, `make signoff` ran every step on a clean clone and ended
 with the top's sign-off, flat timing and the targets check failing (runs/top_make_signoff.rst).
 At `62e26ea` its steps were run on a clean clone as separate targets, the cluster's first and the
 top's sign-off beside the own checks (runs/top_grid_signoff.rst); the top's sign-off, flat timing
