@@ -116,8 +116,9 @@ Every check runs in every run.
    * - B held
      - ``b_tready`` is low until A has taken the job's first data beat
    * - join reset
-     - ``a_tready``, ``b_tready`` and ``m_tvalid`` are low, at every falling clk_join edge, from the
-       fourth rising edge after assertion to the third rising edge after release
+     - ``a_tready``, ``b_tready`` and ``m_tvalid`` are low in the values that each rising clk_join
+       edge samples, read before the design's registers update at that edge, from the fourth edge
+       after the assertion to the fourth edge after the release
    * - fabric pass-through
      - a model of the two stages gives ``fab_out_valid`` exactly at every clk_fabric edge after the
        first reset edge, and ``fab_out_data`` whenever it is valid
@@ -183,7 +184,8 @@ Runs
      - R3, R4, R5
    * - ``+test=join_reset``
      - ``rst_join_n`` for 4 cycles in mid-traffic with a new mask in force, in a short job while
-       most lanes are idle, and while ``m_tready`` is low. A beat is offered on both streams in the
+       most lanes are idle, eight times with A, B and M at full rate, and while ``m_tready`` is
+       low. A beat is offered on both streams in the
        first cycle after each release, and a full job follows. Fabric traffic runs throughout.
      - R6, join reset alone
    * - ``+test=fabric``
@@ -205,7 +207,10 @@ Minimum reset lengths are 4 clk_join cycles for ``rst_join_n`` and 1 clk_fabric 
 ``rst_fabric_n``. Each join reset is asserted a set time after a clk_join edge (0.1 to 0.8 ns)
 and released 0.2 ns after the fourth edge. During the reset both streams offer random beats, so the
 bench also sees that no transfer is taken from the fourth edge on. Anything taken before then is
-abandoned, and any record of it that came out later would fail the next job's check.
+abandoned, and any record of it that came out later would fail the next job's check. The
+``join_reset`` run also asserts the reset eight times at the edge after one where A, B and M all
+transfer, with ``m_tready`` held high, and fails unless at least one of them still has all three
+transferring at the third edge; with seed 1, one of the eight does.
 
 Throughput figure
 -----------------

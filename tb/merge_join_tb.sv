@@ -769,31 +769,35 @@ module merge_join_tb;
   end
 
   // Join reset window
-  // Ready and valid outputs must be low from the fourth edge after assertion to the third edge after release.
+  // a_tready, b_tready and m_tvalid must be low in the values that the rising edges sample, from the
+  // fourth edge after the assertion through the fourth edge after the release, so that no handshake
+  // completes at those edges. The check reads the outputs in the edge's active region, before the
+  // design's registers update, which are the values that the handshake at that edge uses.
   int reset_low_edges = 0;
   int reset_high_edges = 0;
   bit reset_quiet = 1'b0;
+  int reset_busy = 0;
 
   always @(posedge clk_join) begin
     if (!rst_join_n) begin
       reset_low_edges++;
       reset_high_edges = 0;
+      // All three ports transferring at the third edge, the last at which they may
+      if (reset_low_edges == 3 && a_tvalid && a_tready && b_tvalid && b_tready && m_tvalid && m_tready)
+        reset_busy++;
       if (reset_low_edges >= 4)
         reset_quiet = 1'b1;
     end else begin
       reset_low_edges = 0;
-      if (reset_quiet) begin
+      if (reset_quiet)
         reset_high_edges++;
-        if (reset_high_edges >= 4)
-          reset_quiet = 1'b0;
-      end
     end
-  end
-
-  always @(negedge clk_join) begin
     if (reset_quiet && (a_tready || b_tready || m_tvalid))
-      fail($sformatf("a_tready %0d, b_tready %0d, m_tvalid %0d while the join reset holds the ports",
-                     a_tready, b_tready, m_tvalid));
+      fail($sformatf("a_tready %0d, b_tready %0d, m_tvalid %0d sampled at edge %0d after the join reset's %s",
+                     a_tready, b_tready, m_tvalid, reset_high_edges == 0 ? reset_low_edges : reset_high_edges,
+                     reset_high_edges == 0 ? "assertion" : "release"));
+    if (reset_high_edges >= 4)
+      reset_quiet = 1'b0;
   end
 
   // Fabric driver
@@ -1365,6 +1369,7 @@ module merge_join_tb;
   task automatic test_join_reset();
     plan_t plan;
     options_t options;
+    int busy_before;
     power_up(8, 3);
     fabric_mode = FAB_ALWAYS;
     m_ready_pct = 70;
@@ -1394,6 +1399,29 @@ module merge_join_tb;
     void'(send_job("after idle-lane reset", random_plan(4000, 6, 40), plain_options()));
     join_reset_end();
     wait_jobs("after idle-lane reset");
+
+    // Resets with both streams and M transferring at the same edge, cut at the next edge, so that
+    // the fourth edge finds all three ports busy unless their outputs fall by then
+    m_ready_pct = 100;
+    busy_before = reset_busy;
+    for (int n = 0; n < 8; n++) begin
+      int waited;
+      void'(send_job("full rate to be reset", random_plan(6000, 5, 40), plain_options()));
+      waited = 0;
+      do begin
+        @(posedge clk_join);
+        waited++;
+        if (waited > 20000) begin
+          fail("no edge with A, B and M all transferring before a full-rate join reset");
+          break;
+        end
+      end while (!(a_tvalid && a_tready && b_tvalid && b_tready && m_tvalid && m_tready));
+      join_reset_begin(0.2);
+      join_reset_end();
+    end
+    $display("full-rate join resets: %0d of 8 with A, B and M transferring at the third edge", reset_busy - busy_before);
+    if (reset_busy - busy_before == 0)
+      fail("no full-rate join reset had A, B and M transferring at the third edge");
 
     // reset with the output stalled
     m_ready_pct = 0;
