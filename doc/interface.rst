@@ -266,9 +266,10 @@ Resets
    * - ``rst_join_n`` low
      - 4 cycles of ``clk_join``
      - The join domain's control state is cleared, and a job in progress is abandoned without a
-       status beat. ``a_tready``, ``b_tready`` and ``m_tvalid`` are low from the fourth edge after
-       the assertion until at least the fourth edge after the release, and transfers accepted
-       before the fourth edge are abandoned with the job. The configuration returns to
+       status beat. ``a_tready``, ``b_tready`` and ``m_tvalid`` are low in the values that the
+       fourth edge after the assertion samples, and at every edge after it up to and including
+       the fourth edge after the release, so no transfer takes place at those edges; transfers
+       at the first three edges are abandoned with the job. The configuration returns to
        its reset values. The fabric pass-through is not affected.
    * - ``rst_fabric_n`` low
      - 1 cycle of ``clk_fabric``

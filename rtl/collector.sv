@@ -7,6 +7,8 @@ module collector
 ) (
   input  logic                          clk,
   input  logic                          rst,
+  // the join reset one edge ahead of rst, to take m_tvalid low by the fourth edge of a reset
+  input  logic                          port_rst,
   input  logic                          scan_enable,
 
   input  logic [CLUSTERS-1:0]           coll_valid,
@@ -352,8 +354,10 @@ module collector
     .gated_clk  (skid_clk)
   );
 
+  // m_tvalid and skid_valid fall at the edge after port_rst rises, one edge before rst clears the
+  // rest, so no beat is offered at the fourth edge of a join reset.
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (port_rst || rst) begin
       m_tvalid <= 1'b0;
       skid_valid <= 1'b0;
     end else begin

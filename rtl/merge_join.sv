@@ -63,6 +63,13 @@ module merge_join
 
   assign rst = !rst_spine_n;
 
+  // The port handshakes are cut from the synchronizer's output, one edge ahead of rst: a_tready,
+  // b_tready and m_tvalid are then low in the values that the fourth edge after the assertion
+  // samples, while the logic behind them is reset by rst at that edge.
+  logic port_rst;
+
+  assign port_rst = !rst_join_sync_n;
+
   // job control and configuration
   logic                         job_release;
   logic [KEY_W-1:0]             key_mask;
@@ -95,6 +102,7 @@ module merge_join
   ) u_stream_a (
     .clk        (clk_join),
     .rst        (rst),
+    .port_rst   (port_rst),
     .scan_enable(scan_enable),
     .s_tdata    (a_tdata),
     .s_tkeep    (a_tkeep),
@@ -124,6 +132,7 @@ module merge_join
   ) u_stream_b (
     .clk        (clk_join),
     .rst        (rst),
+    .port_rst   (port_rst),
     .scan_enable(scan_enable),
     .s_tdata    (b_tdata),
     .s_tkeep    (b_tkeep),
@@ -402,6 +411,7 @@ module merge_join
   collector u_collector (
     .clk         (clk_join),
     .rst         (rst),
+    .port_rst    (port_rst),
     .scan_enable (scan_enable),
     .coll_valid  (coll_valid),
     .coll_kind   (coll_kind),

@@ -7,6 +7,8 @@ module stream_in
 ) (
   input  logic                       clk,
   input  logic                       rst,
+  // the join reset one edge ahead of rst, to take s_tready low by the fourth edge of a reset
+  input  logic                       port_rst,
   input  logic                       scan_enable,
 
   // AXI4-Stream port
@@ -162,10 +164,18 @@ module stream_in
     assign entry_last[e] = last_bit;
   end
 
+  // Ready falls at the edge after port_rst rises, one edge before rst clears the entries, so the
+  // port refuses beats from the fourth edge of a join reset on and rises again only after rst ends.
+  always_ff @(posedge clk) begin
+    if (port_rst || rst || job_release)
+      s_tready <= 1'b0;
+    else
+      s_tready <= ready_next;
+  end
+
   // track the entries and the job
   always_ff @(posedge clk) begin
     if (rst || job_release) begin
-      s_tready <= 1'b0;
       write_ptr <= 1'b0;
       read_ptr <= 1'b0;
       fill <= 2'd0;
@@ -178,7 +188,6 @@ module stream_in
       popped_nrec <= 3'd0;
       popped_last <= 1'b0;
     end else begin
-      s_tready <= ready_next;
       fill <= fill_next;
       if (accept)
         write_ptr <= ~write_ptr;

@@ -39,6 +39,7 @@ module collector_tb;
   collector dut (
     .clk        (clk),
     .rst        (rst),
+    .port_rst   (rst),
     .scan_enable(1'b0),
     .coll_valid (coll_valid),
     .coll_kind  (coll_kind),

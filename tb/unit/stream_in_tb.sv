@@ -41,6 +41,7 @@ module stream_in_tb;
   stream_in #(.IS_A(1'b1)) dut_a (
     .clk        (clk),
     .rst        (rst),
+    .port_rst   (rst),
     .scan_enable(1'b0),
     .s_tdata    (s_tdata[0]),
     .s_tkeep    (s_tkeep[0]),
@@ -68,6 +69,7 @@ module stream_in_tb;
   stream_in #(.IS_A(1'b0)) dut_b (
     .clk        (clk),
     .rst        (rst),
+    .port_rst   (rst),
     .scan_enable(1'b0),
     .s_tdata    (s_tdata[1]),
     .s_tkeep    (s_tkeep[1]),
