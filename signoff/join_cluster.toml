@@ -39,7 +39,12 @@ stage = "layout"
 reason = "scan flops are swapped and stitched into chains after synthesis"
 
 # Spine interface in functional mode
-# Both ends of every spine-to-cluster wire are registered, so each side gets half the period.
+# Each port keeps half the period inside the cluster, against the cluster's own registers' clock.
+# The top clocks those registers 80 ps after the spine's (cluster_register_offset in
+# flow/top/backend.tcl), so that scan_enable reaches the clusters in time; the spine side then
+# has about half the period plus 80 ps (551 ps) to a cluster input and half less 80 ps (391 ps)
+# from a cluster output, where coll_valid also drives clock gate enables and fill counters in
+# the collector before any register.
 # scan_enable reaches every scan flop and clock gate, and keeps three quarters for its tree.
 [[timing.port]]
 name = "scan_enable"

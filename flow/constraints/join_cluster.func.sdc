@@ -23,7 +23,12 @@ set_driving_cell -lib_cell BUFx2_ASAP7_75t_R [all_inputs]
 set_load 4 [all_outputs]
 
 # Spine interface
-# Both ends of every spine-to-cluster wire are registered, so each side gets half the period.
+# Each port keeps half the period inside the cluster, against the cluster's own registers' clock.
+# The top clocks those registers 80 ps after the spine's (cluster_register_offset in
+# flow/top/backend.tcl), so that scan_enable reaches the clusters in time; the spine side then
+# has about half the period plus 80 ps (551 ps) to a cluster input and half less 80 ps (391 ps)
+# from a cluster output, where coll_valid also drives clock gate enables and fill counters in
+# the collector before any register.
 set outside [at_mean_arrival clk_join]
 set port_budget [expr {$clk_period / 2}]
 set inputs [lmap port [all_inputs -no_clocks] {

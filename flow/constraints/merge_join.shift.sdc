@@ -18,10 +18,12 @@ set_case_analysis 1 [get_ports scan_enable]
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
-# Derate the window banks and the carry memory twice as much, because their Liberty has only a typical view
+# Derate the window banks and the carry memory twice as much, setup included, because their
+# Liberty has only a typical view
 foreach memory {fakeram_256x128 fakeram7_128x64} {
   set_timing_derate -early -cell_delay 0.90 [get_lib_cells */$memory]
   set_timing_derate -late -cell_delay 1.10 [get_lib_cells */$memory]
+  set_timing_derate -late -cell_check 1.10 [get_lib_cells */$memory]
 }
 
 # Port drive and load

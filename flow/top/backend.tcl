@@ -26,8 +26,11 @@ set balance_buffer BUFx4_ASAP7_75t_R
 
 # The clusters' registers are clocked this much after the top's, in ps. The cluster takes
 # scan_enable at its pin by a quarter period after its own registers' clock, as the top takes it
-# at its port, so the wires from the port to the clusters need this skew. The spine's paths to
-# and from the clusters have both ends registered and keep their half period.
+# at its port, so the wires from the port to the clusters need this skew. Each cluster port keeps
+# half the period inside the cluster, against the cluster's own registers' clock, so the spine side
+# has about half the period plus this offset (551 ps) to a cluster input and half less it (391 ps)
+# from a cluster output; there coll_valid also drives clock gate enables and fill counters in the
+# collector before any register.
 set cluster_register_offset 80.0
 
 # scan_enable reaches the clusters on a branch of its own, a driver at the port and a buffer
