@@ -164,9 +164,9 @@ The minimum lengths are in :doc:`interface`.
 Floorplan
 ---------
 
-The die is a rectangle of 1.34:1 (the plan's first estimate was about 3:2; the taller corridors
-below and the narrower cluster outline made it 1.34:1). The spine runs east to west across the middle and holds the
-top's logic and SRAMs. The four clusters sit two above and two below it, 12 um apart in each row,
+The die is a rectangle of 1.34:1 (332.262 x 248.4 um), 11% short of the required "about 3:2";
+that miss is open in ``signoff/pending`` (die_shape), with the spine height below as its cause.
+The spine runs east to west across the middle and holds the top's logic and SRAMs. The four clusters sit two above and two below it, 12 um apart in each row,
 with their ports facing the spine. The north copies are mirrored about the x axis.
 
 .. list-table::

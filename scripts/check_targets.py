@@ -26,6 +26,8 @@ LIMITS = {
     "chain_flops": 400,
     "placed_cells": 117000,
     "placed_cells_tolerance_pct": 5.0,
+    "die_aspect": 1.5,
+    "die_aspect_tolerance_pct": 5.0,
     "clusters": 4,
     "top_macros": {"fakeram_256x128": 8, "fakeram7_128x64": 1},
     "cluster_macros": {"fakeregfile_128x64": 4},
@@ -34,7 +36,8 @@ LIMITS = {
 }
 
 # Limits that --limit may tighten, never loosen
-TIGHTENABLE = ("utilization_tolerance", "channel_um", "slvt_pct", "chain_flops", "placed_cells_tolerance_pct")
+TIGHTENABLE = ("utilization_tolerance", "channel_um", "slvt_pct", "chain_flops", "placed_cells_tolerance_pct",
+               "die_aspect_tolerance_pct")
 
 # Cell classes of the count
 COUNTED = ("CORE", "CORE_TIEHIGH", "CORE_TIELOW")
@@ -293,6 +296,21 @@ def check_cells(top, cluster, clusters, limits):
             f"{limits['placed_cells']}, limit +- {tolerance:g}%")
 
 
+def check_die(top, limits):
+    """The die's long side over its short side, against the rectangle of about 3:2."""
+    die = top.getDieArea()
+    dbu = top.getDbUnitsPerMicron()
+    width, height = die.dx() / dbu, die.dy() / dbu
+    if width <= 0 or height <= 0:
+        raise ValueError(f"die of {width} x {height} um")
+    aspect = max(width, height) / min(width, height)
+    off = abs(aspect / limits["die_aspect"] - 1.0) * 100.0
+    tolerance = limits["die_aspect_tolerance_pct"]
+    verdict("die_shape", off <= tolerance,
+            f"{width:.3f} x {height:.3f} um, {aspect:.3f}:1, {off:.1f}% from {limits['die_aspect']:g}:1, "
+            f"limit +- {tolerance:g}%")
+
+
 def macro_list(counts):
     return " + ".join(f"{count} {master}" for master, count in sorted(counts.items())) or "none"
 
@@ -352,6 +370,7 @@ def run_checks(args):
         ("slvt_whole", ("top", "cluster"), slvt_whole),
         ("placed_cells", ("top", "cluster"), lambda: check_cells(top_cells, cluster_cells, clusters, limits)),
         ("macros", ("top", "cluster"), lambda: check_macros(top_cells, cluster_cells, cluster_master, limits)),
+        ("die_shape", ("top",), lambda: check_die(top, limits)),
         ("scan_cluster", ("cluster",), trace_cluster),
         ("scan_top", ("top", "cluster"),
          lambda: check_scan("scan_top", trace_chains(top, cluster_master, inner), limits)),
@@ -431,6 +450,14 @@ def remove_macros(block, master, count):
     return f"{len(doomed)} {master} removed"
 
 
+def set_die(block, aspect):
+    """Keep the die's width and origin, and give it the height of the aspect asked."""
+    die = block.getDieArea()
+    height = round(die.dx() / aspect)
+    block.setDieArea(odb.Rect(die.xMin(), die.yMin(), die.xMax(), die.yMin() + height))
+    return f"die {die.dx()} x {die.dy()} dbu made {die.dx()} x {height} dbu"
+
+
 def self_test(args):
     scratch = args.scratch
     os.makedirs(scratch, exist_ok=True)
@@ -445,6 +472,8 @@ def self_test(args):
         "exact.odb": (top, lambda block: set_channel(block, cluster_master, LIMITS["channel_um"])),
         "synchronizer.odb": (top, lambda block: end_on_synchronizer(block, cluster_master)),
         "no_bank.odb": (top, lambda block: remove_macros(block, top_memory, 1)),
+        "die_3_2.odb": (top, lambda block: set_die(block, 1.5)),
+        "die_6_5.odb": (top, lambda block: set_die(block, 1.2)),
         "joined.odb": (cluster, join_chains),
         "no_memories.odb": (cluster, lambda block: remove_macros(block, lane_memory, None)),
     }
@@ -475,6 +504,8 @@ def self_test(args):
         ("chain ends on a synchronizer", ["--top", copy["synchronizer.odb"], "--cluster", cluster],
          {"scan_top": "FAIL"}, True),
         ("window bank missing", ["--top", copy["no_bank.odb"], "--cluster", cluster], {"macros": "FAIL"}, True),
+        ("die of 3:2", ["--top", copy["die_3_2.odb"], "--cluster", cluster], {"die_shape": "PASS"}, False),
+        ("die of 6:5", ["--top", copy["die_6_5.odb"], "--cluster", cluster], {"die_shape": "FAIL"}, True),
         ("two cluster chains joined", ["--top", top, "--cluster", copy["joined.odb"]],
          {"scan_cluster": "FAIL", "scan_top": "FAIL"}, True),
         ("lane memories missing", ["--top", top, "--cluster", copy["no_memories.odb"]],
