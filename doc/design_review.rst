@@ -99,7 +99,9 @@ made the block unbuildable.
      - An H-tree that reaches the cluster pins and the spine's leaves together clocks the
        cluster's registers later by the cluster's own tree.
      - minor
-     - The cluster pins are tapped earlier by the cluster's routed insertion delay.
+     - The cluster pins are tapped earlier by the cluster's routed insertion delay less 80 ps, so
+       its registers are clocked 80 ps after the spine's, for ``scan_enable``; the spine side has
+       551 ps into a cluster and 391 ps out of one (spec, Clock structure).
      - flat timing at SS and FF, hold on ``dist_*`` and setup on ``coll_*``
    * - C1
      - B starts ten cycles before job 2's configuration beat arrives on A, so up to 40 B records

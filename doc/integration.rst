@@ -110,6 +110,8 @@ Clocks and resets
 Drive ``clk_join`` at 1.06 GHz and ``clk_fabric`` at 1.0 GHz. The two are asynchronous, and no
 path inside the engine crosses between them, so you can place them in separate clock groups.
 ``rst_join_n`` may be asynchronous to everything, but ``clk_join`` must run while it is low.
+Either clock may stop, low, and start again at any time outside a join reset; the engine goes on
+where it stopped.
 ``rst_fabric_n`` must come from the memory-side block, synchronous to ``clk_fabric`` and with the
 same 450 ps input budget as the fabric bus.
 

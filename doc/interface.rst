@@ -136,7 +136,9 @@ A job is, on stream A, an optional configuration beat and then relation A up to 
 carries four records, whatever its TKEEP. On a TLAST beat, record r is present when
 ``tkeep[8r]`` is 1, and the present records must be records 0 up (TKEEP of 0 gives an empty
 relation). Keys are compared after the key mask is applied, and each relation must be sorted by
-masked key, non-decreasing. For unsorted input the joined records are not specified.
+masked key, non-decreasing. For unsorted input the output is not specified, and the job may not
+end until ``rst_join_n`` is asserted. Send A and B side by side: with the other stream idle, the
+engine takes at most 2,052 records of one relation and then waits.
 
 The engine handles one job at a time:
 
@@ -226,10 +228,11 @@ with ``m_tuser`` = 1, ``m_tlast`` = 1 and ``m_tkeep`` = ``0000_0000_0000_FFFF``.
      - joined records emitted in the job, modulo 2\ :sup:`32`
    * - 111:96
      - ``tiles``
-     - tiles joined
+     - tiles joined, a partial last tile included, modulo 2\ :sup:`16`
    * - 112
      - ``overflow``
-     - cross pairs were dropped at a boundary
+     - a cut boundary had more than four records on one side, so its cross pairs, if any, were
+       not emitted
    * - 113
      - ``limit_reached``
      - the tile limit stopped the job with records left
@@ -237,7 +240,8 @@ with ``m_tuser`` = 1, ``m_tlast`` = 1 and ``m_tkeep`` = ``0000_0000_0000_FFFF``.
      - zero
      -
 
-Both ready outputs rise again after the status beat has been accepted, and the next job may start.
+``a_tready`` rises again after the status beat has been accepted, and ``b_tready`` once A has
+accepted the next job's first data beat.
 
 Throughput
 ----------
@@ -285,4 +289,5 @@ Scan
 
 In scan shift, ``scan_enable`` is 1 and both clocks run at 100 MHz. Each ``scan_in`` bit feeds one
 chain of one clock domain, which ends at the ``scan_out`` bit of the same index. The chain lengths
-and order are given by the scan insertion report of the build.
+and order are given by the scan insertion report of the build. Scan shift leaves the engine's
+state unspecified, so assert ``rst_join_n`` and ``rst_fabric_n`` before functional use.

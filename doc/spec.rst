@@ -226,9 +226,14 @@ Clock structure
 
 The ``clk_join`` pin is at the south centre. Its trunk runs up the south channel to the centre of
 the spine, where an H-tree feeds the four cluster clock pins, each in the middle of the cluster's
-spine-facing edge, and the spine's leaves. The cluster pins are tapped earlier than the spine's
-leaves by the cluster's own insertion delay, taken from its routed views, so that spine and
-cluster registers are clocked together. ``clk_fabric`` enters on the west edge and reaches only the
+spine-facing edge, and the spine's leaves. The tree clocks the clusters' registers (the pin's
+arrival plus the cluster's insertion delay from its routed views) 80 ps after the spine's
+(``cluster_register_offset`` in ``flow/top/backend.tcl``), because each cluster takes
+``scan_enable`` a quarter period after its own registers' clock and the wires from the port need
+that time. Each cluster port keeps half the
+period inside the cluster, against its own registers' clock, so the spine side has about half the
+period plus 80 ps (551 ps) to a cluster input and half less 80 ps (391 ps) from a cluster output.
+``clk_fabric`` enters on the west edge and reaches only the
 two fabric stages.
 
 In the bank row, M4 is blocked by the banks and M6 carries the buses across the row, so a clock
@@ -288,8 +293,10 @@ Timing budgets
    * - SRAM setup and hold
      - about 50 ps setup, also derated, and about 50 ps of hold to repair at every corner
    * - top to cluster
-     - every ``dist_*`` and ``coll_*`` signal is registered on both sides, so each level gets
-       a register-to-port or port-to-register path of its own
+     - half the period (471 ps) inside the cluster at each port; on the spine side 551 ps to a
+       cluster input and 391 ps from a cluster output, since the clusters' registers are clocked
+       80 ps after the spine's (Clock structure); there ``coll_valid`` also drives clock gate
+       enables and fill counters in the collector before any register
 
 Long paths are fixed in the RTL first. Before routing, the placed timing at SS with scan flops,
 clock gates, OCV and uncertainty must be within about 5% of the period. SLVT cells stay at or
