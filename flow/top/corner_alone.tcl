@@ -46,6 +46,12 @@ proc report_corner_alone {label corner} {
   puts $line
   puts $out $line
   # No fanout limit is set in these sessions, and OpenSTA's fanout count then crashes
+  if {$corner eq "slow"} {
+    lassign [memory_setup_slack ""] slack pin count
+    set line [format "%s slow alone memory setup %.1f ps at %s (%d data inputs)" $label $slack $pin $count]
+    puts $line
+    puts $out $line
+  }
   set line [format "%s %s alone slew %d, capacitance %d pins over their limits" $label $corner \
               [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
   puts $line

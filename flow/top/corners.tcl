@@ -31,6 +31,32 @@ proc open_clocked_stage {name} {
   }]
 }
 
+# Worst setup slack at the data inputs of the top's SRAM macros (the window banks and the carry
+# memory), whose setup checks the constraints derate by 10%; an empty answer is an error
+proc memory_setup_slack {corner} {
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ni $::memory_masters} continue
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [string match -nocase *clk* [[$iterm getMTerm] getName]]} continue
+      if {[$iterm getNet] eq "NULL"} continue
+      lappend pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+    }
+  }
+  if {![llength $pins]} {
+    error "memory_setup_slack: no data input of $::memory_masters found"
+  }
+  set ends [find_timing_paths -to $pins -path_delay max -group_path_count 1 -endpoint_path_count 1 \
+              -unique_paths_to_endpoint {*}[expr {$corner eq "" ? {} : [list -corner $corner]}]]
+  if {![llength $ends]} {
+    error "memory_setup_slack: no timed path to the [llength $pins] memory data inputs"
+  }
+  set worst [lindex [lsort -command {apply {{a b} {
+    expr {[get_property $a slack] < [get_property $b slack] ? -1 : 1}}}} $ends] 0]
+  return [list [get_property $worst slack] [get_full_name [get_property $worst endpoint]] \
+            [llength $pins]]
+}
+
 # Setup and hold at each corner, the tree and the worst paths
 proc report_corners {label} {
   set file $::build/reports/$label.timing.txt
@@ -43,6 +69,10 @@ proc report_corners {label} {
     puts $out $line
   }
   set line [format "%s tns %.1f ps" $label [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
+  puts $line
+  puts $out $line
+  lassign [memory_setup_slack slow] slack pin count
+  set line [format "%s slow memory setup %.1f ps at %s (%d data inputs)" $label $slack $pin $count]
   puts $line
   puts $out $line
   close $out

@@ -3,6 +3,7 @@
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] backend.tcl]
 source [file join [file dirname [info script]] .. common open.tcl]
+source [file join [file dirname [info script]] corners.tcl]
 source [file join [file dirname [info script]] corner_alone.tcl]
 
 set final_corner $::env(FINAL_CORNER)
