@@ -63,6 +63,18 @@ repair_timing -hold -hold_margin $hold_margin -setup_margin $grt_setup_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/congestion.timing.rpt
 
+# Repair setup again on the routed hold buffers, keeping every one of them
+# The hold repair judges a buffer's cost where it inserts it, and detailed placement can then move
+# it far along a crowded corridor: on the top of the derated memory setup check, one hold buffer
+# on a write data bit shared by two window banks moved 29.5 um from its driver, and its wire took
+# the other bank's input from +42.7 ps to -57.8 ps at SS (runs/top_join_reset_ports.rst).
+estimate_parasitics -global_routing
+report_corners hold_repaired
+global_route -start_incremental
+repair_timing -setup -setup_margin $grt_setup_margin -repair_tns $repair_tns_percent -skip_buffer_removal
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/reports/congestion.setup.rpt
+
 check_placement -verbose
 global_connect
 estimate_parasitics -global_routing
