@@ -362,8 +362,13 @@ The top's synthesized size called for an RTL change after the freeze. The size c
 workload's 215.1 cycles per 1,024 steps. It adds clock gates to register groups that load on one
 event (the stream inputs' skid entries, the split search's boundaries and FIFO entries, the lane
 readers' slots and fetch pointers), reads the collector's buffers and the readers' output words
-as AND-ORs of one-hot selects, and holds the second fabric stage inverted. The top then
-synthesizes to 49,309 logic cells.
+as AND-ORs of one-hot selects, and holds the second fabric stage inverted.
+
+The bench's join reset check, which reads the ports at each rising edge, failed on that RTL:
+``a_tready``, ``b_tready`` and ``m_tvalid`` were still high at the fourth edge after the
+assertion. The change clears the ports' ready and valid registers from the synchronizer's
+output, one edge before the rest of the join domain is reset (:doc:`verification`, Runs). The
+top synthesizes to 50,009 logic cells.
 
 The lane count that the sizing rule points to (``lanes_sizing``) could still call for an RTL
 change, with its reason on record in ``signoff/pending``.

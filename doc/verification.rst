@@ -586,8 +586,9 @@ it compares 64 bits of each chain's output after the longest chain has filled. I
 The flat-timing cases with a wrong or missing instance path need the top's final netlist and
 parasitics. On the routed top's final database each of them fails for its own reason
 (runs/top_eco.rst).
-Flat timing applies the lane memories' 10% derate itself, because the top's constraints hold
-only the memories that the top contains.
+Flat timing applies the lane memories' 10% derate, setup check included, itself, because the top's
+constraints derate only the memories that the top contains; with those, all 25 macros are
+derated.
 Flat timing counts the port budgets from the top's own registers because those are the budgets
 that the top is signed off with. Counted over every register of the flat design, which includes
 the clusters' registers clocked about 80 ps later by design, the reference moved later by the

@@ -551,3 +551,48 @@ detailed routing.
      - 0
      -
      - 21,146 cells (22,072 in the flow), 1,943 hold buffers (2,869); 158,273 in the engine
+   * - ``top_join_reset_ports`` (bench with the join reset check at rising edges, RTL of ``81d7cfa``)
+     - top
+     - ``signoff run --only bench``
+     -
+     -
+     -
+     -
+     -
+     - 13 of 15 items; join_reset 8 errors, both_resets 3 (ports high at the fourth edge)
+   * - ``top_join_reset_ports`` (the same bench on the RTL of ``df5b7e1``)
+     - top
+     - ``signoff run --only bench``, then ``make bench-check``
+     -
+     -
+     -
+     -
+     -
+     - 15 of 15 items; coverage 100%; mutants 27 of 30, 20 of 20
+   * - ``top_join_reset_ports`` (cluster built from an empty folder by the flow of ``580a511``)
+     - cluster
+     - GDS, views, ``make cluster-signoff --record``: SIGNOFF PASS
+     - +24.6 ps SS
+     - 0
+     - +9.2 ps FF
+     - 0
+     - 0; route 2,084 s (2.2 times the record's)
+     - 22,072 cells, 54.41%; runs/signoff.csv unchanged
+   * - ``top_join_reset_ports`` (top with the derated memory setup check, flow of ``ff9b7f6``)
+     - top
+     - global route
+     - -57.8 ps (bank ``wd_in[59]``, behind three hold buffers)
+     - -2,549.0 ps
+     - +9.5 ps FF
+     - 0
+     -
+     - 78,460 top cells; 50,009 logic cells in synthesis
+   * - ``top_join_reset_ports`` (the same with setup repaired behind the hold buffers, ``40cc96a``)
+     - top
+     - global route; not routed
+     - +23.6 ps (memory inputs +25.7 ps)
+     - 0
+     - +9.5 ps FF
+     - 0
+     -
+     - 78,465 top cells; die 1.338:1 (``die_shape`` fails)

@@ -14,27 +14,34 @@ through two flop stages. The specification is in [doc/spec.rst](doc/spec.rst), t
 all signal pins on the spine-facing top edge), drawn from its GDS by `scripts/layout_picture.py`.*
 
 **Status: not signed off.** The RTL, the testbench and the reference model are complete and pass.
-Both levels are routed with no router violation and streamed to GDS, on the cluster outline of
-159.84 x 51.84 um that the measured growth gave (runs/join_cluster_outline.rst). `make signoff` ran
-as one command on a clean clone of `0abc9d6` in 59 minutes (runs/top_eco_corners.rst): the cluster
-gives **SIGNOFF PASS** (27 checks passed), and the top **SIGNOFF OPEN** with 28 checks passed and
-only drc open, on its `tool:` row (52 M4.W.3 markers on the pins of a lane memory nested in a
-cluster, which the top's drc leaves empty; signoff is still 1.6d, and `make nested-drc-check` stands
-in and passes). Size, setup (+15.3 ps SS), hold (+2.8 ps FF), slew, clocks, IR (1.45%), lvs, rtl and
-equiv pass at the top, and flat timing across both levels passes (+14.1 ps SS, +1.4 ps FF). `make
-signoff` ran again on a clean clone of `8bb1070`, with the steps added since, on the same databases,
-in 79 minutes: the same verdicts, every figure that it records in runs/signoff.csv the same, and
-targets-check again alone failed. The top is signed off on the cluster's Liberty views, which read
-up to 13.4 ps more hold slack into the clusters at FF than flat timing, and 7.6 ps more setup slack
-out of them; the top's repair stages allow only for setup into the clusters (32 ps, enough for the
-31.9 ps measured), so flat timing is what judges those paths, and the +1.4 ps FF is one of them
-(`make view-optimism` on the databases of `0abc9d6`, runs/top_view_optimism.rst). The top's ECO
-stages now time hold at the fast corner alone and setup at the slow corner alone, as sign-off does,
-which found and mended the hold miss and the slew misses that the first top on this outline had.
-Open, each in `signoff/pending` with its figure and cause: the drc tool row, placed cells (164,527
-against about 117,000) and the lane count that the sizing rule points to; `make signoff` ends with
-targets-check alone failed, on placed cells. Every figure in the table below is from the run at
-`0abc9d6`, which the run at `8bb1070` repeated, unless the row says otherwise.
+The head of main holds two changes that the top's layout has not yet been built and signed off
+with: at `df5b7e1` the ports' handshakes fall one edge earlier in a join reset, so that no
+transfer takes place at the fourth edge (the bench's join reset check, which reads each rising
+edge from `9e2af90`, failed on the earlier RTL), and at `580a511` the top derates the setup check
+of its window banks and carry memory by 10%, as the cluster does its lane memories. On this
+head the cluster was built again from the committed files and gives **SIGNOFF PASS** (27 checks)
+with every figure of `runs/signoff.csv` the same; the top was built to the global route, where,
+after `40cc96a` repairs setup once more behind the hold buffers, it reads +23.6 ps SS (+25.7 ps
+at the memory inputs) and +9.5 ps FF with no overflow, and it has not been routed: its detailed
+route took 2 h 53 min on the machine of its last record, and the cluster's routed 2.2 times
+slower on the machine of this run (runs/top_join_reset_ports.rst). **Every figure of the top in
+the table below comes from the layout of `0abc9d6`, built before those two changes**, unless
+the row says otherwise. On that layout `make signoff` ran as one command on a clean clone of
+`0abc9d6` in 59 minutes (runs/top_eco_corners.rst): the cluster gave SIGNOFF PASS and the top
+**SIGNOFF OPEN** with 28 checks passed and only drc open, on its `tool:` row (52 M4.W.3 markers
+on the pins of a lane memory nested in a cluster, which the top's drc leaves empty; signoff is
+still 1.6d, and `make nested-drc-check` stands in and passes). Size, setup (+15.3 ps SS, on a 50
+ps memory setup check), hold (+2.8 ps FF), slew, clocks, IR (1.45%), lvs, rtl and equiv passed
+at the top, and flat timing across both levels passed (+14.1 ps SS, +1.4 ps FF); `make signoff`
+ran again on a clean clone of `8bb1070` on the same databases in 79 minutes with the same
+verdicts. The top is signed off on the cluster's Liberty views, which read up to 13.4 ps more
+hold slack into the clusters at FF than flat timing, and 7.6 ps more setup slack out of them;
+the top's repair stages allow only for setup into the clusters (32 ps, enough for the 31.9 ps
+measured), so flat timing is what judges those paths, and the +1.4 ps FF is one of them (`make
+view-optimism` on the databases of `0abc9d6`, runs/top_view_optimism.rst). Open, each in
+`signoff/pending` with its figure and cause: the drc tool row, placed cells (164,527 against
+about 117,000), the die shape (1.34:1 against about 3:2) and the lane count that the sizing rule
+points to; open beside them, the top's layout and sign-off at the head of main.
 
 **RTL freeze** is declared at commit `9430690`, with the die then at 336.582 x 224.4 um (248.4 um
 high since the taller corridors, a floorplan change) and the cluster outline at 162.0 x 51.84 um
@@ -43,27 +50,36 @@ wide; doc/spec.rst, RTL freeze). From here an RTL change needs a
 reason from a report, a review finding or a failing test. One such change followed, at `9e19939`,
 for the size check of `make signoff` at `dd16e8c` (60,221 logic cells against 51,000): clock gates
 on register groups that load on one event, AND-OR reads of one-hot selects and an inverted second
-fabric stage, with every port and cycle kept (runs/top_synth.rst, Size).
+fabric stage, with every port and cycle kept (runs/top_synth.rst, Size). A second followed at
+`df5b7e1`, for the bench's join reset check of `9e2af90`, which failed on the RTL: the ports'
+handshakes fall one edge earlier in a join reset (runs/top_join_reset_ports.rst).
 
 ## Targets and results
 
-Figures name the run that made them: **bench** is the bench, coverage and mutants checks of the
-top sign-off below, on the bench of commit `2072839`; **cluster sign-off** and **top sign-off**
-are the whole `signoff run signoff/join_cluster.toml -j 8 --record` (SIGNOFF PASS) and `signoff
-run signoff/merge_join.toml -j 8 --record` (SIGNOFF OPEN) of one `make signoff` on a clean clone
-of `0abc9d6` (runs/top_eco_corners.rst), on the cluster's final database built by the flow of
-`d023503` (the cluster's flow on main) and on the top's final database and GDS built by the flow of
-`0abc9d6`; **targets**, **scan shift** and **flat timing** are `make targets-check`, `make
-scan-shift` and `make flat-timing` of the same `make signoff`, on the same final databases and
-netlists; the other figures come from the records in `runs/`.
+Figures name the run that made them: **bench** is `make bench-check` (`signoff run
+signoff/merge_join.toml --only lock,design,bench,coverage,mutants`) on the RTL of `df5b7e1` and
+the bench of `9e2af90`, both as at the head of main; **cluster sign-off** is `make cluster-signoff
+SIGNOFF_FLAGS=--record` (SIGNOFF PASS) on the cluster built from an empty build folder by the
+flow of `580a511`, the cluster's flow at the head of main (runs/top_join_reset_ports.rst); **top
+GR** is the top's global route stage of `40cc96a`, and **top size** `signoff run --only size` on
+that top's synthesized netlist; **top sign-off** is the whole `signoff run
+signoff/merge_join.toml -j 8 --record` (SIGNOFF OPEN) of one `make signoff` on a clean clone of
+`0abc9d6` (runs/top_eco_corners.rst), on the top's final database and GDS built by the flow of
+`0abc9d6`, with the RTL and constraints of then; **targets**, **scan shift** and **flat timing**
+are `make targets-check`, `make scan-shift` and `make flat-timing` of the same `make signoff`, on
+the same final databases and netlists, except the die shape, measured by
+`scripts/check_targets.py` on the top of **top GR**; the other figures come from the records in
+`runs/`.
 
 | Target | Required | Measured | Run | Status |
 |---|---|---|---|---|
 | Throughput, unique keys | <= 224 cycles per 1,024 steps | 215.1 | bench | met |
-| Function, coverage | bench passes; 90% lines and branches | 11 of 11 runs pass; 100% lines, 100% branches | top sign-off | met |
-| Mutants | 85% of 30, 70% of 20 in control | top 90% (27 of 30), 100% (20 of 20); cluster 100% (30 of 30), 95% (19 of 20) | top sign-off, cluster sign-off | met; 4 survivors argued in doc/verification.rst |
+| Function, coverage | bench passes; 90% lines and branches | 11 of 11 runs pass; 100% lines (1,339), 100% branches (554) | bench | met |
+| Join reset at the ports | no transfer from the fourth edge after `rst_join_n` falls | a_tready, b_tready and m_tvalid low at every edge from the fourth after the assertion to the fourth after the release, in every join reset of the bench (the check failed on the RTL before `df5b7e1`: join_reset 8 errors, both_resets 3) | bench | met in the RTL; the top's layout at the head is open |
+| Mutants | 85% of 30, 70% of 20 in control | top 90% (27 of 30), 100% (20 of 20); cluster 100% (30 of 30), 95% (19 of 20) | bench, cluster sign-off | met; 4 survivors argued in doc/verification.rst |
 | Join clock, cluster | 0.943 ns at SS, hold at FF | setup +24.6 ps SS (`g_lane[2].lane.head_a[24]` into the lane memory's read address), hold +9.2 ps FF, both modes | cluster sign-off | met |
-| Join clock, top | 0.943 ns at SS, hold at FF | setup +15.3 ps SS (`u_window.bank_sel_q[2][0]` into `u_window.pick_q[1][4]`; +21.3 ps on outputs), hold +2.8 ps FF (`b_tdata[254]` into `u_stream_b`), both modes | top sign-off | met |
+| Join clock, top | 0.943 ns at SS, hold at FF | setup +15.3 ps SS (`u_window.bank_sel_q[2][0]` into `u_window.pick_q[1][4]`; +21.3 ps on outputs), hold +2.8 ps FF (`b_tdata[254]` into `u_stream_b`), both modes, with a 50 ps setup check at the window banks and carry memory; at the head, with the 10% check derate, +23.6 ps SS and +9.5 ps FF at the global route, not routed | top sign-off (`0abc9d6`); top GR | met at `0abc9d6`; open at the head |
+| SRAM setup derate, top | 10% on the typical-only views, setup included | 55 ps setup check at the 1,177 data inputs of the 9 top macros; worst +25.7 ps SS at `u_window.side[1].bank[2]` `wd_in[58]` at the global route (runs/top_join_reset_ports.rst) | top GR | open until the top is routed and signed off |
 | Clock skew at the ports, top | 47.2 ps clk_join, 50 ps clk_fabric | 42.8 ps and 17.7 ps at SS, no register over at any corner | top sign-off | met |
 | Flat timing across both levels | no negative slack | setup +14.1 ps SS (`u_cluster_0`'s `run_length[5]` to `scan_out[9]`), hold +1.4 ps FF (`scan_in[44]` into `u_cluster_3`), no negative slack at any corner in either mode | flat timing | met |
 | Uncertainty, OCV, port budgets | 30/8 ps, 5%, 380/470/450/500 ps | in both levels' SDC; sdc, constrained, exceptions pass at both levels | cluster sign-off, top sign-off | met |
@@ -73,7 +89,8 @@ netlists; the other figures come from the records in `runs/`.
 | Scan chains | <= 400 flops, every chain flushes | cluster 12 of 341-342; top 84 of 341-381 (48 through the clusters); every chain returned its pattern on both final netlists | targets, scan shift | met |
 | Static IR drop | cluster 0.6%, top 1.8% at virus power | cluster 0.37% VSS, 0.27% VDD; top 1.45% VDD, 1.40% VSS at 271.9 mW | cluster sign-off, top sign-off | met |
 | Placed cells | about 117,000 | 76,239 + 4 x 22,072 = 164,527 (160,503 on the 162.0 um outline at `1e14cbc`, 169,706 before the RTL change for size); 117,860 logic cells, registers, inverters and ties, and 46,667 buffers, tree cells and hold buffers that the flow adds (`make cell-census`, runs/cell_census.rst); the chains stitched again after the tree gave 158,273 at the global route, a trial of both levels not taken to the route (runs/top_scan_restitch.rst) | targets | open |
-| Top size | 51,000 logic cells in synthesis | 49,309 (60,221 before the RTL change of `9e19939`, runs/top_synth.rst) | top sign-off | met |
+| Top size | 51,000 logic cells in synthesis | 50,009 (49,309 at `0abc9d6`; 60,221 before the RTL change of `9e19939`, runs/top_synth.rst) | top size | met |
+| Die shape | rectangle of about 3:2 | 332.262 x 248.4 um, 1.338:1, 10.8% from 3:2 (`die_shape`, limit 5%; runs/top_join_reset_ports.rst) | top GR | open (signoff/pending) |
 | SRAM macros | 25 | 8 + 1 at the top, 4 x 4 in the clusters | targets | met |
 | DRC, LVS | clean | cluster 0 markers, LVS clean; top: router 0 violations, LVS passes (7 of 7), drc holds 52 M4.W.3 markers, all on a lane memory nested in `u_cluster_2`, which the top-level drc leaves empty (tool row; `make nested-drc-check` stands in and passes, 52 of 52 on the nested macro's pins) | cluster sign-off, top sign-off | met at the cluster; top open (tool row) |
 | Netlist against the RTL, top | equal by proof or over random cycles | rtl passes: outputs, macro inputs and all 13,833 registers proved; equiv passes | top sign-off | met |
