@@ -111,6 +111,10 @@ far above the 15 ps margin (read again from the stage's database, without the ca
 buffer removal off so that none of them goes: 149 cells resized, 5 buffers added, setup +23.6 ps,
 hold unchanged.
 
+``signoff run signoff/merge_join.toml --early build/merge_join/place.odb`` on the placed top
+(4 min 53 s): lock, placement, sdc (21 of 21), constrained (19 of 19) and exceptions (3 of 3)
+pass, with 75,147 timed endpoints.
+
 At the landing of this record the top at ``40cc96a`` was not routed and not signed off: its
 detailed route took 2 h 53 min on the machine of ``join_cluster_outline``, and with the 2.2
 times slower route seen on the cluster here, it would not end within the working time left.
