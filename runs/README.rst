@@ -596,3 +596,12 @@ detailed routing.
      - 0
      -
      - 78,465 top cells; die 1.338:1 (``die_shape`` fails)
+   * - ``top_join_reset_ports`` (detailed route of that top, stopped)
+     - top
+     - fill; route stopped in its second pass after 1 h 43 min
+     -
+     -
+     -
+     -
+     - 42,374 after the first pass (80 min, 36.6 GB)
+     - no route stamp written

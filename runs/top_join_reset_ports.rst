@@ -115,10 +115,15 @@ hold unchanged.
 (4 min 53 s): lock, placement, sdc (21 of 21), constrained (19 of 19) and exceptions (3 of 3)
 pass, with 75,147 timed endpoints.
 
-At the landing of this record the top at ``40cc96a`` was not routed and not signed off: its
-detailed route took 2 h 53 min on the machine of ``join_cluster_outline``, and with the 2.2
-times slower route seen on the cluster here, it would not end within the working time left.
-The top's figures in the README's table remain those of ``0abc9d6``.
+The fill stage and then the detailed route were started on it (``make top-route``). The router's
+first pass ended with 42,374 violations after 80 min (15 h of processor time on 12 threads,
+36.6 GB peak), and its second pass had reached 10% after 8 min when the run was stopped, 1 h
+43 min after it began, because it could not end, nor the ECO stages and sign-off after it,
+within the working time left. For comparison, the whole route of the top of ``0abc9d6`` took
+2 h 53 min on the machine of ``join_cluster_outline``, and an earlier top's first pass ended
+with 38,671 violations (``top_make_signoff``). No route stamp was written, so the route starts
+again from the fill stage's database. The top at ``40cc96a`` is therefore not routed and not
+signed off, and the top's figures in the README's table remain those of ``0abc9d6``.
 
 The die shape
 -------------

@@ -23,8 +23,9 @@ head the cluster was built again from the committed files and gives **SIGNOFF PA
 with every figure of `runs/signoff.csv` the same; the top was built to the global route, where,
 after `40cc96a` repairs setup once more behind the hold buffers, it reads +23.6 ps SS (+25.7 ps
 at the memory inputs) and +9.5 ps FF with no overflow, and it has not been routed: its detailed
-route took 2 h 53 min on the machine of its last record, and the cluster's routed 2.2 times
-slower on the machine of this run (runs/top_join_reset_ports.rst). **Every figure of the top in
+route took 2 h 53 min on the machine of its last record, the cluster's routed 2.2 times slower
+on the machine of this run, and the top's router ended its first pass with 42,374 violations
+after 80 min, so that run was stopped in its second pass (runs/top_join_reset_ports.rst). **Every figure of the top in
 the table below comes from the layout of `0abc9d6`, built before those two changes**, unless
 the row says otherwise. On that layout `make signoff` ran as one command on a clean clone of
 `0abc9d6` in 59 minutes (runs/top_eco_corners.rst): the cluster gave SIGNOFF PASS and the top
