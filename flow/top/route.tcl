@@ -1,16 +1,16 @@
-# Merge-join top detailed route
+# Merge-join top detailed route, second part: repair around the violations
+# It goes on from the first part's database (route_start.tcl); the router keeps the wires that
+# the nets have in its first three passes and repairs around its violations from the fourth.
 
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] backend.tcl]
 source [file join [file dirname [info script]] .. common open.tcl]
 source [file join [file dirname [info script]] routing.tcl]
 
-read_db $build/fill.odb
+read_db $build/route_start.odb
 set_top_routing_layers
 
-# Route on the guides of the global route, up to M7
-# The detailed router takes its top layer from the routing range: M7, since M8 is in the
-# global route's range only to keep M7 open over the clusters (routing.tcl)
+# Up to M7, as in the first part
 set_routing_layers -signal M2-M7 -clock M4-M7
 detailed_route \
   -droute_end_iter $detail_route_iterations \

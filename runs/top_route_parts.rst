@@ -1,0 +1,61 @@
+The top's detailed route in two parts
+=====================================
+
+What was run on the top of ``40cc96a`` (RTL of ``df5b7e1``, SDC of ``580a511``, the layout to the
+fill stage described in ``top_join_reset_ports``) with the route split into two stages, and what
+it showed. The build folder held that top up to its fill stage and the signed-off cluster, so
+no earlier stage ran again (``make top-route_start`` printed every stage up to ``fill`` as up to
+date). ``TOP_THREADS`` = 12, on a machine of 15 cores and 47 GB.
+
+Why the route is split
+----------------------
+
+The route stage ran the detailed router from the fill stage's database to zero violations or 20
+passes in one run. On this machine its first pass alone takes 71 to 80 min, and the whole route
+of the top of ``0abc9d6`` had taken 2 h 53 min on the machine of ``join_cluster_outline``, where
+the cluster's route was 2.2 times faster; a route in one run did not fit one working period, and
+the router saves nothing until it ends, so each stopped run started over from the fill stage.
+
+The router's first three passes (0 to 2) reroute every net on the global route's guides; from
+pass 3 on it reroutes only around its violations. Given a database whose nets already have
+wires, it keeps those wires in passes 0 to 2 (they route only nets without wires) and repairs
+around the violations from pass 3 on. So the route is now two stages, each saved:
+
+* ``route_start`` (``flow/top/route_start.tcl``): from ``fill.odb``, passes 0 and 1, saved as
+  ``route_start.odb``;
+* ``route`` (``flow/top/route.tcl``): from ``route_start.odb``, the router again, to zero
+  violations or 20 passes, then the antenna and connectivity checks, saved as ``route.odb``.
+
+Against the route in one run, the top loses the third full reroute (pass 2), which in the record
+of ``top_detail_route`` took the count from 8,074 to 6,270 where pass 3 then took it to 228, and
+the router's own costs on its earlier markers, which it does not keep between runs.
+
+The first part
+--------------
+
+``make top-route_start`` (3 h 11 min, ``stage route_start: done in 11448 s``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Time
+     - Violations after it
+     - Memory (peak)
+   * - pin access
+     - 5 min 54 s
+     -
+     - 0.9 GB
+   * - pass 0
+     - 71 min 22 s
+     - 42,374
+     - 36.9 GB
+   * - pass 1
+     - 112 min 32 s
+     - 10,559
+     - 39.8 GB
+
+Pass 0 gave the same 42,374 violations as the stopped route in one run of ``top_join_reset_ports``
+(80 min there). After pass 1 (``reports/route_start.drc.rpt-1.rpt``), by layer: M2 4,547
+(2,619 end-of-line keep-out, 686 shorts, 638 end-of-line spacing), M3 3,113 (1,357 spacing),
+M4 1,707, V3 255, V4 125, V6 246, M1 362, M5 to M7 160; wire length 1,154,048 um, 1,012,373 vias.
