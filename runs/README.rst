@@ -605,3 +605,21 @@ detailed routing.
      -
      - 42,374 after the first pass (80 min, 36.6 GB)
      - no route stamp written
+   * - ``top_route_parts`` (the route's first stage, ``route_start``, flow of ``4a92f2e``)
+     - top
+     - route_start: the router's passes 0 and 1, saved (3 h 11 min)
+     -
+     -
+     -
+     -
+     - 42,374 after pass 0, 10,559 after pass 1 (39.8 GB peak)
+     - route_start.odb
+   * - ``top_route_parts`` (the route stage from that database, stopped)
+     - top
+     - route: stopped at 60% of its first pass (incremental, 50 min), 1 h 5 min in
+     -
+     -
+     -
+     -
+     -
+     - no route stamp written

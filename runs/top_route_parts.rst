@@ -59,3 +59,34 @@ Pass 0 gave the same 42,374 violations as the stopped route in one run of ``top_
 (80 min there). After pass 1 (``reports/route_start.drc.rpt-1.rpt``), by layer: M2 4,547
 (2,619 end-of-line keep-out, 686 shorts, 638 end-of-line spacing), M3 3,113 (1,357 spacing),
 M4 1,707, V3 255, V4 125, V6 246, M1 362, M5 to M7 160; wire length 1,154,048 um, 1,012,373 vias.
+
+The second part, stopped
+------------------------
+
+``make top-route`` then read ``route_start.odb`` (route stage of ``4a92f2e``). Pin access took
+7 min 7 s and track assignment 52 s; the router found nets with wires and ran its pass 0 in its
+incremental mode. That pass reroutes no net that has wires, yet it checks every tile and tries
+each tile's violations, so it is not cheap: it had reached 60% after 50 min (7,857 violations
+counted by then, 37.4 GB), about the pace of the full pass 0 of the first part. The run was
+stopped there, 1 h 5 min after it began, to end the working period with nothing running; no
+route stamp was written, and ``route_start.odb`` stays.
+
+So the second part, as written, spends about three full passes (its passes 0 to 2, all in the
+incremental mode) before its first repair pass: on this machine about 4 h, and some 5 to 6 h
+with the repair passes, which does not fit one working period either.
+
+A trial of another second part, not in the flow: the router set up with ``detailed_route
+-single_step_dr`` (with and without ``-no_pin_access``), then one checking pass
+(``drt::step_dr 7 0 0 8 0 8 0.95 3 1``: incremental mode, no reroutes) to rebuild the violation
+list, then repair passes in the router's mode for violations. On the cluster (its fill stage's
+database routed by pass 0 alone, 8,010 violations, 8 min 21 s on 14 threads), both runs stopped
+1 min 26 s into the checking pass with ``DRT-1231`` (``Pin g_lane\[3\].lane.run_length\[2\]$_SDFFE_PP0P_/D
+does not have access point``, and a second pin), so that route stays untried on the top.
+
+Open
+----
+
+The top's route stage has not run to its end, so the top at ``40cc96a`` is still not routed and
+not signed off. The choices left, none tried to its end: the route stage as it stands (its three
+incremental passes and then the repair, about 5 to 6 h here), the single-step set-up above once
+the access-point stop is understood, or the route in one run from the fill stage.

@@ -22,10 +22,13 @@ of its window banks and carry memory by 10%, as the cluster does its lane memori
 head the cluster was built again from the committed files and gives **SIGNOFF PASS** (27 checks)
 with every figure of `runs/signoff.csv` the same; the top was built to the global route, where,
 after `40cc96a` repairs setup once more behind the hold buffers, it reads +23.6 ps SS (+25.7 ps
-at the memory inputs) and +9.5 ps FF with no overflow, and it has not been routed: its detailed
-route took 2 h 53 min on the machine of its last record, the cluster's routed 2.2 times slower
-on the machine of this run, and the top's router ended its first pass with 42,374 violations
-after 80 min, so that run was stopped in its second pass (runs/top_join_reset_ports.rst). **Every figure of the top in
+at the memory inputs) and +9.5 ps FF with no overflow, and its detailed route is not finished.
+On this machine, where the cluster routes 2.2 times slower than on the machine of the top's last
+record, a route in one run did not fit one working period (runs/top_join_reset_ports.rst), so
+from `4a92f2e` the route is two saved stages: `route_start` ran the router's first two passes in
+3 h 11 min and left 10,559 violations, and the `route` stage, which goes on from that database,
+was stopped before it ended: its first pass, which reroutes no net with wires, ran at the pace of
+a full one (runs/top_route_parts.rst). **Every figure of the top in
 the table below comes from the layout of `0abc9d6`, built before those two changes**, unless
 the row says otherwise. On that layout `make signoff` ran as one command on a clean clone of
 `0abc9d6` in 59 minutes (runs/top_eco_corners.rst): the cluster gave SIGNOFF PASS and the top
@@ -159,7 +162,11 @@ ran them at `8bb1070` on the same databases in 79 minutes with the same result; 
 view-harness` and `make cell-census`, added after that, were run alone on them
 (runs/top_view_optimism.rst, runs/cell_census.rst).
 
-The top's final database comes from three ECO stages by default, which only swap threshold-voltage
+The top's detailed route is two stages, each saved: `make top-route_start` runs the router's
+first two passes, which reroute every net, from the fill stage's database, and `make top-route`
+runs the router again from that database to zero violations or 20 passes; the router keeps the
+nets' wires in its first three passes there, though each checks every tile and takes about as
+long as a full pass, and repairs around its violations from the fourth (runs/top_route_parts.rst). The top's final database comes from three ECO stages by default, which only swap threshold-voltage
 flavours on the routed database, so every wire stays: `eco` swaps the registers that start paths
 below its setup margin, then the cells of the paths still below it, then the drivers of pins over
 their slew limit; `eco_hold` opens the fast corner alone, as sign-off times it (the port budgets'
