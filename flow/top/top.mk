@@ -145,7 +145,7 @@ $(eval $(call top_backend_stage,repair,cts))
 $(eval $(call top_backend_stage,global_route,repair,flow/top/routing.tcl flow/top/estimate.tcl))
 $(eval $(call top_backend_stage,fill,global_route))
 $(eval $(call top_backend_stage,route_start,fill,flow/top/routing.tcl))
-$(eval $(call top_backend_stage,route,route_start,flow/top/routing.tcl))
+$(eval $(call top_backend_stage,route,route_start,flow/top/routing.tcl flow/common/route_resume.tcl))
 $(eval $(call top_backend_stage,extract,route))
 $(eval $(call top_backend_stage,eco,extract,flow/top/estimate.tcl flow/top/slew_report.tcl))
 # Hold at the fast corner alone, then setup, slew and capacitance at the slow corner alone, as
