@@ -623,3 +623,13 @@ detailed routing.
      -
      -
      - no route stamp written
+   * - ``top_route_parts`` (the route stage of ``ca2f4ef``: every edge net cleared, single
+       steps; stopped)
+     - top
+     - route: incremental pass 1 h 43 min, stopped at 10% of repair pass 3, 2 h in
+     -
+     -
+     -
+     -
+     - 48,102 after the incremental pass (39.5 GB peak)
+     - no route stamp written

@@ -83,6 +83,97 @@ database routed by pass 0 alone, 8,010 violations, 8 min 21 s on 14 threads), bo
 1 min 26 s into the checking pass with ``DRT-1231`` (``Pin g_lane\[3\].lane.run_length\[2\]$_SDFFE_PP0P_/D
 does not have access point``, and a second pin), so that route stays untried on the top.
 
+The second part in single steps
+-------------------------------
+
+Trials on the cluster, each from its fill stage's database routed by pass 0 alone
+(``pass0.odb``, 8,010 violations), each with the cluster's routing layers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Threads
+     - What it showed
+   * - plain ``detailed_route -droute_end_iter 0`` on ``pass0.odb``
+     - 7
+     - the router's incremental pass 0 stopped at 20 to 30% with ``DRT-1231`` on the same two
+       pins as the single-step trial above: the stop comes from the incremental pass, not from
+       the single steps
+   * - single steps, the incremental pass with pass 0's own settings (``drt::step_dr 7 0 3 8 0 8
+       0.95 3 1``)
+     - 7
+     - the same stop on the same two pins
+   * - the same after removing the wires of those two pins' nets (``_12967_``, ``net4155``)
+     - 7
+     - past them, then ``DRT-1231`` on ``g_lane\[0\].lane.g_entry\[3\].entry_data\[41\]$_DFF_P_/D``
+       at 30 to 40%
+   * - single steps, the incremental pass at offset -2
+     - 7
+     - the router aborted (an assertion in its boundary-pin table, which it builds only for the
+       first pass at offset 0): the first step has to be at offset 0
+   * - single steps after removing the wires of every net with a pin across a tile edge (below)
+     - 14
+     - 3,949 nets cleared; incremental pass 468 s, 7,584 violations; repair pass 3 2,365
+       violations (866 s, sharing the cores with the top's pin access); stopped there
+   * - ``detailed_route -single_step_dr`` then ``drt::step_end`` at once, ``design_is_routed``,
+       ``write_db``
+     - 2
+     - routed, database written (10 min 23 s): the end of the single steps writes the routing
+       back
+   * - single steps, a repair step on the empty violation list first (it returns at once and
+       counts as pass 0), then the incremental pass as pass 1, no wires removed
+     - 14
+     - ``DRT-1231`` on the same two pins at 20 to 30% (4 min 11 s): the stop does not depend on the
+       pass's number
+   * - single steps after removing the wires of the nets with a pin across a vertical tile edge
+       only (``route_resume_clear_edge_nets x``)
+     - 14
+     - 1,713 nets cleared; incremental pass 526 s, 7,047 violations, no stop; stopped early in
+       repair pass 3 to free the cores for the top
+
+All three stopping pins are flop D pins that lie across a vertical edge of the incremental pass's tiles
+(7 by 7 global-route cells from the first cell, 3,990 DBU on the cluster): the edge x = 135,660
+crosses both first pins (x 135,554 to 135,706), and x = 63,840 and y = 23,940 cross the third.
+The first pin's preferred access point is at x = 135,585, left of the edge; the tile right of the
+edge, which the pin also touches, holds none of its access points. In the router's source (read,
+not traced), a routing tile's set-up stops with DRT-1231 when a pin it takes up has no access
+point inside the tile; why the first passes from the fill stage do not stop there was not
+found. The cells' pins are mostly narrow upright M1 shapes, whose access points share nearly one
+x: across a vertical edge they lie on one side, while a pin across a horizontal edge has access
+points along its length on both sides. Only the vertical edges were cleared in the last trial,
+which did not stop.
+
+From ``ca2f4ef`` the route stage runs ``flow/common/route_resume.tcl``:
+
+* ``route_resume_clear_edge_nets`` removes the wires of every signal and clock net with an
+  instance pin across a tile edge of the incremental pass (x or y), so that the pass routes
+  those nets again from their guides, as a first pass does;
+* ``detailed_route -single_step_dr`` sets the router up (pin access, track assignment);
+* ``route_resume`` runs one incremental pass with pass 0's settings, which finds the violations
+  (the repair passes do nothing on an empty violation list), then the router's repair passes 3
+  to 20 with the settings of its strategy table, leaving out pass 17, which reroutes every tile;
+  then ``drt::step_end`` writes the routing to the database.
+
+The router's own loop also grows a pass's tile size after a congested pass; the single steps
+keep the table's size 7.
+
+The top with every edge cleared
+-------------------------------
+
+``make top-route`` with the route stage of ``ca2f4ef`` (12 threads, on ``route_start.odb``):
+the wires of 14,993 nets were removed, pin access and track assignment took about 7 min, and the
+incremental pass, which routed those nets again, took 6,160 s (1 h 43 min) and left **48,102
+violations** (M2 shorts 6,510, end-of-line keep-out 7,593, among others), against the 10,559 that
+``route_start.odb`` held, at a peak of 39.5 GB. The first repair pass (the router's pass 3) had
+reached 10% after 11 min 27 s, about 2 h for the pass at that pace; the run was stopped there, 2 h
+after it began, since it could not end within the working period. No route stamp was written.
+Removing the wires of every net with a pin across either kind of edge gave back almost a whole
+first pass's worth of violations.
+
+From the next commit the route stage removes only the wires of nets with a pin across a vertical
+edge (``route_resume_clear_edge_nets x``): 6,850 nets on the top.
+
 Open
 ----
 

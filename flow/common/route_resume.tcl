@@ -49,7 +49,7 @@ set route_resume_passes {
 
 # Remove the wires of the signal nets with an instance pin across an edge of the incremental
 # pass's tiles (7 by 7 global-route cells from the first cell); returns the number of nets
-proc route_resume_clear_edge_nets {} {
+proc route_resume_clear_edge_nets {{axes {x y}}} {
   set block [ord::get_db_block]
   set grid [$block getGCellGrid]
   set edges {}
@@ -68,13 +68,13 @@ proc route_resume_clear_edge_nets {} {
     set across 0
     foreach iterm [$net getITerms] {
       set box [$iterm getBBox]
-      foreach x [dict get $edges x] {
+      foreach x [expr {"x" in $axes ? [dict get $edges x] : {}}] {
         if {$x >= [$box xMin] && $x <= [$box xMax]} {
           set across 1
           break
         }
       }
-      foreach y [dict get $edges y] {
+      foreach y [expr {"y" in $axes ? [dict get $edges y] : {}}] {
         if {$across || ($y >= [$box yMin] && $y <= [$box yMax])} {
           set across 1
           break
@@ -95,9 +95,15 @@ proc route_resume_clear_edge_nets {} {
 
 # last_pass: the router's pass number to stop after (as -droute_end_iter); skip_full: the
 # passes in rip-up mode "all" are left out (each is a full reroute of every tile)
-proc route_resume {last_pass skip_full {offset 0}} {
+proc route_resume {last_pass skip_full {offset 0} {skip_first 0}} {
   global route_resume_passes
   set start [clock seconds]
+  # A repair step on the empty violation list returns at once, yet the router counts it as its
+  # first pass; the incremental pass then runs as a later pass, which sets up the nets with
+  # wires as the repair passes do
+  if {$skip_first} {
+    drt::step_dr 7 0 8 8 32 16 0.95 0 0
+  }
   # Pass 0's settings in incremental mode: routes nets without wires, checks every tile
   drt::step_dr 7 $offset 3 8 0 8 0.95 3 1
   set left [detailed_route_num_drvs]

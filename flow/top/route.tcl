@@ -13,8 +13,8 @@ source [file join [file dirname [info script]] routing.tcl]
 read_db $build/route_start.odb
 set_top_routing_layers
 
-# Nets with a pin across a tile edge are routed again from their guides (route_resume.tcl)
-route_resume_clear_edge_nets
+# Nets with a pin across a vertical tile edge are routed again from their guides (route_resume.tcl)
+route_resume_clear_edge_nets x
 
 # Up to M7, as in the first part
 set_routing_layers -signal M2-M7 -clock M4-M7
