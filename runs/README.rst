@@ -633,3 +633,14 @@ detailed routing.
      -
      - 48,102 after the incremental pass (39.5 GB peak)
      - no route stamp written
+   * - ``top_route_parts`` (the route stage of ``e21863f``: vertical edge nets cleared, single
+       steps; stopped)
+     - top
+     - route: incremental pass 1 h 50 min, repair pass 3 2 h 29 min, stopped after pass 3, 4 h 32
+       min in
+     -
+     -
+     -
+     -
+     - 36,649 after the incremental pass, 15,445 after pass 3 (42.0 GB peak)
+     - no route stamp written

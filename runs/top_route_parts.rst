@@ -171,13 +171,53 @@ after it began, since it could not end within the working period. No route stamp
 Removing the wires of every net with a pin across either kind of edge gave back almost a whole
 first pass's worth of violations.
 
-From the next commit the route stage removes only the wires of nets with a pin across a vertical
-edge (``route_resume_clear_edge_nets x``): 6,850 nets on the top.
+The top with the vertical edges cleared
+---------------------------------------
+
+``make top-route`` with the route stage of ``e21863f`` (``route_resume_clear_edge_nets x``, 12
+threads, on ``route_start.odb``, log ``logs/route.log``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Time
+     - Violations after it
+     - Memory (peak)
+   * - wires removed from 6,850 nets; pin access, track assignment
+     - about 7 min
+     -
+     -
+   * - incremental pass (pass 0's settings), no stop
+     - 1 h 50 min (6,609 s)
+     - 36,649
+     - 38.6 GB
+   * - repair pass 3
+     - 2 h 29 min (8,961 s)
+     - 15,445
+     - 42.0 GB
+
+The run was stopped just after pass 3, 4 h 32 min after it began, to end the working period with
+nothing running; no route stamp was written and ``route_start.odb`` stays. Pass 3 was uneven: it
+spent 32 min between 10 and 20% of its tiles and 35 min between 80 and 90%.
+
+Where the violations are: of the 10,559 markers that ``route_start`` left
+(``reports/route_start.drc.rpt-1.rpt``, binned by 10 um), 8,189 (78%) lie between x = 120 and
+220 um and y = 60 and 200 um, the spine's logic between its two inner banks (A bank 0 ends at x =
+116.9 um, B bank 0 begins at 219.9 um); the densest bins are x 150 to 160 um at y 90 to 100 um
+(525) and y 100 to 110 um (414). The spine's north and south corridors outside that span and the
+clusters hold few. Cell density in that span was not measured on this layout.
 
 Open
 ----
 
 The top's route stage has not run to its end, so the top at ``40cc96a`` is still not routed and
-not signed off. The choices left, none tried to its end: the route stage as it stands (its three
-incremental passes and then the repair, about 5 to 6 h here), the single-step set-up above once
-the access-point stop is understood, or the route in one run from the fill stage.
+not signed off. On this machine no way of routing this layout has fitted one working period: the
+route in one run from the fill stage (about 6 h at the pace of its first passes), the plain route
+stage from ``route_start.odb`` (three incremental passes, about 4 h, before any repair), and the
+single-step route stage, which took about 4 h 30 min to its first repair pass's end and left 15,445
+violations, with further repair passes to come. Each start from ``route_start.odb`` pays pin
+access and a full incremental pass (about 2 h) again, since the router keeps no violation list
+between runs. The violations gather in the spine's logic between its inner banks, so the next
+step is that area's routability (its cell density and the routing resource there, read from the
+placement and the global route's congestion) before the route runs again.

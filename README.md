@@ -26,9 +26,10 @@ at the memory inputs) and +9.5 ps FF with no overflow, and its detailed route is
 On this machine, where the cluster routes 2.2 times slower than on the machine of the top's last
 record, a route in one run did not fit one working period (runs/top_join_reset_ports.rst), so
 from `4a92f2e` the route is two saved stages: `route_start` ran the router's first two passes in
-3 h 11 min and left 10,559 violations, and the `route` stage, which goes on from that database,
-was stopped before it ended: its first pass, which reroutes no net with wires, ran at the pace of
-a full one (runs/top_route_parts.rst). **Every figure of the top in
+3 h 11 min and left 10,559 violations, and the `route` stage, which goes on from that database in
+single router steps, was stopped after 4 h 32 min at `e21863f` with 15,445 violations after its
+first repair pass, so the top is not routed; 78% of the violations that `route_start` left lie in
+the spine's logic between its inner banks (runs/top_route_parts.rst). **Every figure of the top in
 the table below comes from the layout of `0abc9d6`, built before those two changes**, unless
 the row says otherwise. On that layout `make signoff` ran as one command on a clean clone of
 `0abc9d6` in 59 minutes (runs/top_eco_corners.rst): the cluster gave SIGNOFF PASS and the top
@@ -164,9 +165,11 @@ view-harness` and `make cell-census`, added after that, were run alone on them
 
 The top's detailed route is two stages, each saved: `make top-route_start` runs the router's
 first two passes, which reroute every net, from the fill stage's database, and `make top-route`
-runs the router again from that database to zero violations or 20 passes; the router keeps the
-nets' wires in its first three passes there, though each checks every tile and takes about as
-long as a full pass, and repairs around its violations from the fourth (runs/top_route_parts.rst). The top's final database comes from three ECO stages by default, which only swap threshold-voltage
+goes on from that database in single router steps (flow/common/route_resume.tcl): it removes the
+wires of the nets with a pin across a vertical edge of the router's tiles (such pins stopped the
+router with DRT-1231 in trials on the cluster), runs one incremental pass, which routes those nets
+again and finds the violations, then the router's repair passes 3 to 20 without pass 17 (a full
+reroute), until no violation is left (runs/top_route_parts.rst). The top's final database comes from three ECO stages by default, which only swap threshold-voltage
 flavours on the routed database, so every wire stays: `eco` swaps the registers that start paths
 below its setup margin, then the cells of the paths still below it, then the drivers of pins over
 their slew limit; `eco_hold` opens the fast corner alone, as sign-off times it (the port budgets'
