@@ -8,6 +8,8 @@ source [file join [file dirname [info script]] query.tcl]
 
 read_cluster_lib
 open_stage place
+# Legalize with the placement's padding (settings.tcl)
+set_placement_padding -global -left $place_padding_sites -right $place_padding_sites
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set_wire_rc -clock -layer $clock_rc_layer

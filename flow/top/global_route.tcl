@@ -9,6 +9,8 @@ source [file join [file dirname [info script]] query.tcl]
 source [file join [file dirname [info script]] estimate.tcl]
 
 open_clocked_stage repair
+# Legalize with the placement's padding (settings.tcl)
+set_placement_padding -global -left $place_padding_sites -right $place_padding_sites
 set_top_routing_layers
 check_cluster_columns
 set_cluster_view_margin global_route

@@ -7,9 +7,13 @@ source [file join [file dirname [info script]] query.tcl]
 read_cluster_lib
 open_stage scan
 
+# Pad every cell in the global and detailed placements (settings.tcl)
+set_placement_padding -global -left $place_padding_sites -right $place_padding_sites
+set place_pads [list -pad_left $place_padding_sites -pad_right $place_padding_sites]
+
 # Spread the cells, and put the pins next to them within their regions, off the M7 straps over the
 # cluster rows
-global_placement -skip_io -density $place_density
+global_placement -skip_io -density $place_density {*}$place_pads
 source [file join [file dirname [info script]] pin_regions.tcl]
 keep_pins_off_straps M7 bottom $spine_south $pin_strap_margin
 keep_pins_off_straps M7 top [expr {$die_h - $spine_north}] $pin_strap_margin
@@ -27,7 +31,7 @@ place_pins -hor_layers {M4 M6} -ver_layers M7 -min_distance $pin_spacing_tracks 
 
 # Place again for timing, which pulls the window's bank logic out to the banks at the spine's ends
 set timing_net_weight_max 5
-global_placement -timing_driven -routability_driven -density $place_density \
+global_placement -timing_driven -routability_driven -density $place_density {*}$place_pads \
   -timing_driven_net_weight_max $timing_net_weight_max
 report_timing_summary global_place
 

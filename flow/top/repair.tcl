@@ -6,6 +6,8 @@ source [file join [file dirname [info script]] .. common open.tcl]
 source [file join [file dirname [info script]] corners.tcl]
 
 open_clocked_stage cts
+# Legalize with the placement's padding (settings.tcl)
+set_placement_padding -global -left $place_padding_sites -right $place_padding_sites
 estimate_parasitics -placement
 report_corners tree
 

@@ -94,5 +94,13 @@ set scan_chain_limit 400
 set scan_never_last {*meta_stage*}
 
 # Placement
+# Padding of one site on each side of every cell, in the global placement and in every detailed
+# placement from the placement stage to the global route. Without it, 78% of the markers that the
+# router's first two passes left (8,189 of 10,559) lay in the spine's logic between the inner banks
+# (x 120 to 220 um, y 60 to 200 um), mostly pin-access kinds on M2 and M3 (end-of-line keep-out,
+# shorts, spacing), while the corridors beside the banks stayed nearly empty
+# (runs/top_route_parts.rst). The padding counts in the placement's density, so it spreads that
+# logic and keeps a free site between neighbours' pins.
 set place_density 0.55
+set place_padding_sites 1
 set max_fanout 24
