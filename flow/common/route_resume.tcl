@@ -1,4 +1,6 @@
 # Detailed route resumed from a saved, partly routed database, one router pass at a time
+# Not in the build: the top's route stage of e21863f sources it, and it runs at that commit
+# (runs/top_route_parts.rst); the top's route stage is now one run of the router.
 #
 # On a database whose nets already have wires, detailed_route runs its first three passes in
 # incremental mode: each pass routes only the nets without wires, but it builds and checks every

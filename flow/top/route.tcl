@@ -1,31 +1,25 @@
-# Merge-join top detailed route, second part: repair around the violations
-# It goes on from the first part's database (route_start.tcl), whose nets all have wires. Run as
-# plain detailed_route, the router would spend its first three passes in incremental mode, each
-# checking every tile at nearly the cost of a full pass; route_resume (flow/common/route_resume.tcl)
-# runs one such pass, which finds the violations, and then the router's repair passes from pass 3.
+# Merge-join top detailed route
+# One run of the router from the fill stage's database, to no violation or the last pass. The
+# two-part route of flow/top/route_start.tcl and flow/common/route_resume.tcl is not in the build
+# (see their headers).
 
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] backend.tcl]
 source [file join [file dirname [info script]] .. common open.tcl]
-source [file join [file dirname [info script]] .. common route_resume.tcl]
 source [file join [file dirname [info script]] routing.tcl]
 
-read_db $build/route_start.odb
+read_db $build/fill.odb
 set_top_routing_layers
 
-# Nets with a pin across a vertical tile edge are routed again from their guides (route_resume.tcl)
-route_resume_clear_edge_nets x
-
-# Up to M7, as in the first part
+# Route on the guides of the global route, up to M7
+# The detailed router takes its top layer from the routing range: M7, since M8 is in the
+# global route's range only to keep M7 open over the clusters (routing.tcl)
 set_routing_layers -signal M2-M7 -clock M4-M7
-detailed_route -single_step_dr \
+detailed_route \
+  -droute_end_iter $detail_route_iterations \
   -output_drc $build/reports/route.drc.rpt \
   -drc_report_iter_step 1 \
   -verbose 1
-# The repair passes up to the route's last pass number; the passes that reroute every tile (the
-# router's pass 17) are left out, since one takes about as long as the first part's pass 1
-set left [route_resume $detail_route_iterations 1]
-puts "route: $left violations left after the repair passes"
 
 # Check antennas and opens
 check_antennas -report_file $build/reports/route.antenna.txt

@@ -1,4 +1,8 @@
 # Merge-join top detailed route, first part: the router's full passes
+# Not in the build: the top's route stage is one run of the router (flow/top/route.tcl). This
+# script and the route stage of e21863f, which went on from its database with
+# flow/common/route_resume.tcl, run at e21863f as make top-route_start and make top-route
+# (runs/top_route_parts.rst); the text below describes the flow of that commit.
 # The router's first three passes route every net again on the global route's guides; from the
 # fourth on it reroutes only around its violations. The top's route is saved after the first two
 # passes, and the route stage goes on from that database: on a database whose nets already have

@@ -33,7 +33,6 @@ top-help:
 	@echo "make top-early          signoff's early checks on the placed top"
 	@echo "make top-picture        PNG of the placed top, macros and cell density"
 	@echo "make top-pin-check      pins' clearance to the straps and to each other on the placed top"
-	@echo "make top-route_start    the detailed route's first two passes, saved; make top-route goes on"
 	@echo "make top-final-corners  the final top timed at the slow and at the fast corner, one a session"
 	@echo "make top-views          abstract LEF and Liberty views of the final top"
 	@echo "make view-optimism      the cluster views' slack at the top against flat timing, pin by pin"
@@ -144,8 +143,7 @@ $(eval $(call top_backend_stage,cts,place,flow/common/scan.tcl))
 $(eval $(call top_backend_stage,repair,cts))
 $(eval $(call top_backend_stage,global_route,repair,flow/top/routing.tcl flow/top/estimate.tcl))
 $(eval $(call top_backend_stage,fill,global_route))
-$(eval $(call top_backend_stage,route_start,fill,flow/top/routing.tcl))
-$(eval $(call top_backend_stage,route,route_start,flow/top/routing.tcl flow/common/route_resume.tcl))
+$(eval $(call top_backend_stage,route,fill,flow/top/routing.tcl))
 $(eval $(call top_backend_stage,extract,route))
 $(eval $(call top_backend_stage,eco,extract,flow/top/estimate.tcl flow/top/slew_report.tcl))
 # Hold at the fast corner alone, then setup, slew and capacitance at the slow corner alone, as

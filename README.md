@@ -163,13 +163,12 @@ ran them at `8bb1070` on the same databases in 79 minutes with the same result; 
 view-harness` and `make cell-census`, added after that, were run alone on them
 (runs/top_view_optimism.rst, runs/cell_census.rst).
 
-The top's detailed route is two stages, each saved: `make top-route_start` runs the router's
-first two passes, which reroute every net, from the fill stage's database, and `make top-route`
-goes on from that database in single router steps (flow/common/route_resume.tcl): it removes the
-wires of the nets with a pin across a vertical edge of the router's tiles (such pins stopped the
-router with DRT-1231 in trials on the cluster), runs one incremental pass, which routes those nets
-again and finds the violations, then the router's repair passes 3 to 20 without pass 17 (a full
-reroute), until no violation is left (runs/top_route_parts.rst). The top's final database comes from three ECO stages by default, which only swap threshold-voltage
+The top's detailed route (`make top-route`) is one run of the router from the fill stage's
+database, to no violation or 20 passes. The two-part route that saved the router's first two passes
+and went on from that database in single router steps (flow/top/route_start.tcl,
+flow/common/route_resume.tcl) is not in the build; it runs at `e21863f` (runs/top_route_parts.rst).
+
+The top's final database comes from three ECO stages by default, which only swap threshold-voltage
 flavours on the routed database, so every wire stays: `eco` swaps the registers that start paths
 below its setup margin, then the cells of the paths still below it, then the drivers of pins over
 their slew limit; `eco_hold` opens the fast corner alone, as sign-off times it (the port budgets'
