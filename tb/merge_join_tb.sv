@@ -1370,6 +1370,7 @@ module merge_join_tb;
     plan_t plan;
     options_t options;
     int busy_before;
+    int full_rate_resets;
     power_up(8, 3);
     fabric_mode = FAB_ALWAYS;
     m_ready_pct = 70;
@@ -1401,10 +1402,13 @@ module merge_join_tb;
     wait_jobs("after idle-lane reset");
 
     // Resets with both streams and M transferring at the same edge, cut at the next edge, so that
-    // the fourth edge finds all three ports busy unless their outputs fall by then
+    // the fourth edge finds all three ports busy unless their outputs fall by then. Whether all
+    // three still transfer at the third edge depends on the traffic, so resets are repeated, each
+    // on a new job, until four have done so or 64 were made.
     m_ready_pct = 100;
     busy_before = reset_busy;
-    for (int n = 0; n < 8; n++) begin
+    full_rate_resets = 0;
+    while (full_rate_resets < 64 && reset_busy - busy_before < 4) begin
       int waited;
       void'(send_job("full rate to be reset", random_plan(6000, 5, 40), plain_options()));
       waited = 0;
@@ -1418,8 +1422,10 @@ module merge_join_tb;
       end while (!(a_tvalid && a_tready && b_tvalid && b_tready && m_tvalid && m_tready));
       join_reset_begin(0.2);
       join_reset_end();
+      full_rate_resets++;
     end
-    $display("full-rate join resets: %0d of 8 with A, B and M transferring at the third edge", reset_busy - busy_before);
+    $display("full-rate join resets: %0d of %0d with A, B and M transferring at the third edge",
+             reset_busy - busy_before, full_rate_resets);
     if (reset_busy - busy_before == 0)
       fail("no full-rate join reset had A, B and M transferring at the third edge");
 
