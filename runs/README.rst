@@ -644,3 +644,30 @@ detailed routing.
      -
      - 36,649 after the incremental pass, 15,445 after pass 3 (42.0 GB peak)
      - no route stamp written
+   * - ``top_padding`` (cells padded by one site, ``54b09c9``)
+     - top
+     - global route
+     - -8.4 ps (``fab_in_valid`` into fabric clock gate enables; +27.1 ps at the memory inputs)
+     - -34.2 ps
+     - +9.2 ps
+     - 0
+     -
+     - 78,135 cells; 42.7% cell density in the spine's hotspot, 48.5% without the padding
+   * - ``top_padding`` (the route in one run, ``86d9173``)
+     - top
+     - route, ECO and final
+     - +13.3 ps (+35.2 ps at the memory inputs)
+     - 0
+     - +3.6 ps (FF alone)
+     - 0
+     - 0 after 7 iterations (38,330 after iteration 0); 2 h 21 min, 39.0 GB
+     - 1,207,937 um of wire; 12 flavour swaps in the ECO
+   * - ``top_padding`` (sign-off at ``efaae7a``)
+     - both
+     - SIGNOFF PASS, top (29 checks) and cluster (27 checks)
+     - +10.6 ps top, +24.6 ps cluster; flat +8.6 ps
+     - 0
+     - +3.6 ps top, +9.2 ps cluster; flat +3.6 ps
+     - 0
+     - drc passes at both levels (the top's tool row kept)
+     - 166,423 placed cells (78,135 + 4 x 22,072); IR 1.06% at 273.1 mW

@@ -13,16 +13,16 @@ join_cluster,synth_cells,18247
 join_cluster,timed_endpoints,21431
 join_cluster,wire_length_um,133232
 merge_join,bench_steps1024_cycles,215.1
-merge_join,cell_area_um2,11670.3
+merge_join,cell_area_um2,11832
 merge_join,core_area_um2,47905.5
 merge_join,die_area_um2,82533.9
-merge_join,excepted_endpoints,2158
+merge_join,excepted_endpoints,2166
 merge_join,exceptions,7
-merge_join,hold_slack_ns,0.002765
+merge_join,hold_slack_ns,0.003613
 merge_join,max_delays_ns,12.829
 merge_join,period_ns,0.943
-merge_join,power_mw,271.859
-merge_join,setup_slack_ns,0.015343
-merge_join,synth_cells,55359
-merge_join,timed_endpoints,76404
-merge_join,wire_length_um,1.11691e+06
+merge_join,power_mw,273.131
+merge_join,setup_slack_ns,0.010614
+merge_join,synth_cells,56043
+merge_join,timed_endpoints,76464
+merge_join,wire_length_um,1.20794e+06

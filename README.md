@@ -13,40 +13,31 @@ through two flop stages. The specification is in [doc/spec.rst](doc/spec.rst), t
 *The routed join cluster (159.84 x 51.84 um, four lane register files along the bottom edge,
 all signal pins on the spine-facing top edge), drawn from its GDS by `scripts/layout_picture.py`.*
 
-**Status: not signed off.** The RTL, the testbench and the reference model are complete and pass.
-The head of main holds two changes that the top's layout has not yet been built and signed off
-with: at `df5b7e1` the ports' handshakes fall one edge earlier in a join reset, so that no
-transfer takes place at the fourth edge (the bench's join reset check, which reads each rising
-edge from `9e2af90`, failed on the earlier RTL), and at `580a511` the top derates the setup check
-of its window banks and carry memory by 10%, as the cluster does its lane memories. On this
-head the cluster was built again from the committed files and gives **SIGNOFF PASS** (27 checks)
-with every figure of `runs/signoff.csv` the same; the top was built to the global route, where,
-after `40cc96a` repairs setup once more behind the hold buffers, it reads +23.6 ps SS (+25.7 ps
-at the memory inputs) and +9.5 ps FF with no overflow, and its detailed route is not finished.
-On this machine, where the cluster routes 2.2 times slower than on the machine of the top's last
-record, a route in one run did not fit one working period (runs/top_join_reset_ports.rst), so
-from `4a92f2e` the route is two saved stages: `route_start` ran the router's first two passes in
-3 h 11 min and left 10,559 violations, and the `route` stage, which goes on from that database in
-single router steps, was stopped after 4 h 32 min at `e21863f` with 15,445 violations after its
-first repair pass, so the top is not routed; 78% of the violations that `route_start` left lie in
-the spine's logic between its inner banks (runs/top_route_parts.rst). **Every figure of the top in
-the table below comes from the layout of `0abc9d6`, built before those two changes**, unless
-the row says otherwise. On that layout `make signoff` ran as one command on a clean clone of
-`0abc9d6` in 59 minutes (runs/top_eco_corners.rst): the cluster gave SIGNOFF PASS and the top
-**SIGNOFF OPEN** with 28 checks passed and only drc open, on its `tool:` row (52 M4.W.3 markers
-on the pins of a lane memory nested in a cluster, which the top's drc leaves empty; signoff is
-still 1.6d, and `make nested-drc-check` stands in and passes). Size, setup (+15.3 ps SS, on a 50
-ps memory setup check), hold (+2.8 ps FF), slew, clocks, IR (1.45%), lvs, rtl and equiv passed
-at the top, and flat timing across both levels passed (+14.1 ps SS, +1.4 ps FF); `make signoff`
-ran again on a clean clone of `8bb1070` on the same databases in 79 minutes with the same
-verdicts. The top is signed off on the cluster's Liberty views, which read up to 13.4 ps more
-hold slack into the clusters at FF than flat timing, and 7.6 ps more setup slack out of them;
-the top's repair stages allow only for setup into the clusters (32 ps, enough for the 31.9 ps
-measured), so flat timing is what judges those paths, and the +1.4 ps FF is one of them (`make
-view-optimism` on the databases of `0abc9d6`, runs/top_view_optimism.rst). Open, each in
-`signoff/pending` with its figure and cause: the drc tool row, placed cells (164,527 against
-about 117,000), the die shape (1.34:1 against about 3:2) and the lane count that the sizing rule
-points to; open beside them, the top's layout and sign-off at the head of main.
+**Status: both levels give SIGNOFF PASS at `efaae7a`.** The RTL, the testbench and the reference
+model are complete and pass. The top was built from an empty build folder by the flow of
+`86d9173`, with the RTL of `df5b7e1` (the ports' handshakes fall one edge earlier in a join
+reset, so that no transfer takes place at the fourth edge) and the constraints of `580a511` (the
+top derates the setup check of its window banks and carry memory by 10%, as the cluster does its
+lane memories), and every top cell padded by one site in placement (`54b09c9`). Its detailed
+route ended with no violation in one run of 2 h 21 min (runs/top_padding.rst). `make
+top-signoff THREADS=8 SIGNOFF_FLAGS=--record` on it gave **SIGNOFF PASS** (29 checks: setup
++10.6 ps SS, hold +3.6 ps FF, IR 1.06% at 273.1 mW, drc, lvs, gatesim, equiv and rtl among them),
+and `make cluster-signoff THREADS=4 SIGNOFF_FLAGS=--record` on the cluster, built again by the
+same commits, **SIGNOFF PASS** (27 checks), each on the bench of `efaae7a`, which repeats the
+full-rate join resets until four catch all three ports busy at the third edge (the top's gate
+simulation of the synthesized netlist had failed `join_reset` with 0 of 8 such resets). Those
+two and the own checks were run as separate commands, not as one `make signoff`, and the two
+levels' sign-offs not at the same time as each other (runs/top_padding.rst): flat timing passed
+(+8.6 ps SS, +3.6 ps FF), as did the scan shift of both netlists, the reset check and the
+nested-macro drc check; `make targets-check` fails on its two pending rows, placed cells and die
+shape. Open, each in `signoff/pending` with its figure and cause: placed cells (166,423 against
+about 117,000), the die shape (1.34:1 against about 3:2), the lane count that the sizing rule
+points to, and the drc `tool:` row (the command does not draw the lane memories nested in the
+clusters; the windows that it drew this time held no M4.W.3 marker, so nothing failed under the
+row). The top is signed off on the cluster's Liberty views, which read up to 57.2 ps more setup
+slack into the clusters than flat timing (the top's repair allows 32 ps) and up to 13.2 ps more
+hold slack at FF; flat timing judges those paths and passes (`make view-optimism`,
+runs/top_padding.rst).
 
 **RTL freeze** is declared at commit `9430690`, with the die then at 336.582 x 224.4 um (248.4 um
 high since the taller corridors, a floorplan change) and the cluster outline at 162.0 x 51.84 um
@@ -61,53 +52,47 @@ handshakes fall one edge earlier in a join reset (runs/top_join_reset_ports.rst)
 
 ## Targets and results
 
-Figures name the run that made them: **bench** is `make bench-check` (`signoff run
-signoff/merge_join.toml --only lock,design,bench,coverage,mutants`) on the RTL of `df5b7e1` and
-the bench of `9e2af90`, both as at the head of main; **cluster sign-off** is `make cluster-signoff
-SIGNOFF_FLAGS=--record` (SIGNOFF PASS) on the cluster built from an empty build folder by the
-flow of `580a511`, the cluster's flow at the head of main (runs/top_join_reset_ports.rst); **top
-GR** is the top's global route stage of `40cc96a`, and **top size** `signoff run --only size` on
-that top's synthesized netlist; **top sign-off** is the whole `signoff run
-signoff/merge_join.toml -j 8 --record` (SIGNOFF OPEN) of one `make signoff` on a clean clone of
-`0abc9d6` (runs/top_eco_corners.rst), on the top's final database and GDS built by the flow of
-`0abc9d6`, with the RTL and constraints of then; **targets**, **scan shift** and **flat timing**
-are `make targets-check`, `make scan-shift` and `make flat-timing` of the same `make signoff`, on
-the same final databases and netlists, except the die shape, measured by
-`scripts/check_targets.py` on the top of **top GR**; the other figures come from the records in
-`runs/`.
+Figures name the run that made them: **bench** is the bench, coverage and mutants checks of **top
+sign-off**, on the RTL of `df5b7e1` and the bench of `efaae7a`, both as at the head of main;
+**cluster sign-off** is `make cluster-signoff THREADS=4 SIGNOFF_FLAGS=--record` (SIGNOFF PASS) at
+`efaae7a` on the cluster built from an empty build folder by the flow of `86d9173` (the cluster's
+flow is that of `580a511`); **top sign-off** is `make top-signoff THREADS=8 SIGNOFF_FLAGS=--record`
+(SIGNOFF PASS) at `efaae7a` on the top's final database and GDS built from an empty build folder
+by the flow of `86d9173`, and **top size** its size check; **targets**, **scan shift** and **flat
+timing** are `make targets-check`, `make scan-shift` and `make flat-timing` on the same final
+databases and netlists (run at `86d9173`, before the bench change, which they do not read;
+runs/top_padding.rst); the other figures come from the records in `runs/`.
 
 | Target | Required | Measured | Run | Status |
 |---|---|---|---|---|
 | Throughput, unique keys | <= 224 cycles per 1,024 steps | 215.1 | bench | met |
 | Function, coverage | bench passes; 90% lines and branches | 11 of 11 runs pass; 100% lines (1,339), 100% branches (554) | bench | met |
-| Join reset at the ports | no transfer from the fourth edge after `rst_join_n` falls | a_tready, b_tready and m_tvalid low at every edge from the fourth after the assertion to the fourth after the release, in every join reset of the bench (the check failed on the RTL before `df5b7e1`: join_reset 8 errors, both_resets 3) | bench | met in the RTL; the top's layout at the head is open |
+| Join reset at the ports | no transfer from the fourth edge after `rst_join_n` falls | a_tready, b_tready and m_tvalid low at every edge from the fourth after the assertion to the fourth after the release, in every join reset of the bench, on the RTL and in gate simulation of the synthesized and final netlists; full-rate resets repeated until 4 catch all three ports busy at the third edge (4 of 18 on the RTL); the check fails on the RTL before `df5b7e1` | bench, top sign-off | met |
 | Mutants | 85% of 30, 70% of 20 in control | top 90% (27 of 30), 100% (20 of 20); cluster 100% (30 of 30), 95% (19 of 20) | bench, cluster sign-off | met; 4 survivors argued in doc/verification.rst |
 | Join clock, cluster | 0.943 ns at SS, hold at FF | setup +24.6 ps SS (`g_lane[2].lane.head_a[24]` into the lane memory's read address), hold +9.2 ps FF, both modes | cluster sign-off | met |
-| Join clock, top | 0.943 ns at SS, hold at FF | setup +15.3 ps SS (`u_window.bank_sel_q[2][0]` into `u_window.pick_q[1][4]`; +21.3 ps on outputs), hold +2.8 ps FF (`b_tdata[254]` into `u_stream_b`), both modes, with a 50 ps setup check at the window banks and carry memory; at the head, with the 10% check derate, +23.6 ps SS and +9.5 ps FF at the global route, not routed | top sign-off (`0abc9d6`); top GR | met at `0abc9d6`; open at the head |
-| SRAM setup derate, top | 10% on the typical-only views, setup included | 55 ps setup check at the 1,177 data inputs of the 9 top macros; worst +25.7 ps SS at `u_window.side[1].bank[2]` `wd_in[58]` at the global route (runs/top_join_reset_ports.rst) | top GR | open until the top is routed and signed off |
-| Clock skew at the ports, top | 47.2 ps clk_join, 50 ps clk_fabric | 42.8 ps and 17.7 ps at SS, no register over at any corner | top sign-off | met |
-| Flat timing across both levels | no negative slack | setup +14.1 ps SS (`u_cluster_0`'s `run_length[5]` to `scan_out[9]`), hold +1.4 ps FF (`scan_in[44]` into `u_cluster_3`), no negative slack at any corner in either mode | flat timing | met |
+| Join clock, top | 0.943 ns at SS, hold at FF | setup +10.6 ps SS (`m_tready` into the enable of `u_collector.skid_gate.icg_copy_144`), hold +3.6 ps FF (`scan_in[83]` into `u_fabric.stage1_data[100]`), both modes | top sign-off | met |
+| SRAM setup derate, top | 10% on the typical-only views, setup included | 55 ps setup check at the 1,177 data inputs of the 9 top macros (`580a511`); worst +35.2 ps SS at `u_window.side[1].bank[1]` `wd_in[58]` on the final database, slow corner alone (`eco_slow`, runs/top_padding.rst); sign-off's slack check passes with the same SDC | top sign-off | met |
+| Clock skew at the ports, top | 47.2 ps clk_join, 50 ps clk_fabric | worst port skew 45.4 ps; clocks passes 16 of 16 | top sign-off | met |
+| Flat timing across both levels | no negative slack | setup +8.6 ps SS (`u_window.hold[7].word[43]` into `u_cluster_3`'s `dist_data_q[235]`), hold +3.6 ps FF (`scan_in[83]` into `u_fabric.stage1_data[100]`), no negative slack at any corner in either mode | flat timing | met |
 | Uncertainty, OCV, port budgets | 30/8 ps, 5%, 380/470/450/500 ps | in both levels' SDC; sdc, constrained, exceptions pass at both levels | cluster sign-off, top sign-off | met |
 | Cluster utilization | 54% | 54.41% routed (52.75% on the first outline, 162.0 um) | targets | met |
 | Channel between clusters | <= 12 um | 12.000 um, both rows | targets | met |
-| SLVT share | <= 32% of cells | cluster 0.52%, top 5.28%, whole 2.73% | targets | met |
+| SLVT share | <= 32% of cells | cluster 0.52%, top 5.35%, whole 2.79% | targets | met |
 | Scan chains | <= 400 flops, every chain flushes | cluster 12 of 341-342; top 84 of 341-381 (48 through the clusters); every chain returned its pattern on both final netlists | targets, scan shift | met |
-| Static IR drop | cluster 0.6%, top 1.8% at virus power | cluster 0.37% VSS, 0.27% VDD; top 1.45% VDD, 1.40% VSS at 271.9 mW | cluster sign-off, top sign-off | met |
-| Placed cells | about 117,000 | 76,239 + 4 x 22,072 = 164,527 (160,503 on the 162.0 um outline at `1e14cbc`, 169,706 before the RTL change for size); 117,860 logic cells, registers, inverters and ties, and 46,667 buffers, tree cells and hold buffers that the flow adds (`make cell-census`, runs/cell_census.rst); the chains stitched again after the tree gave 158,273 at the global route, a trial of both levels not taken to the route (runs/top_scan_restitch.rst) | targets | open |
-| Top size | 51,000 logic cells in synthesis | 50,009 (49,309 at `0abc9d6`; 60,221 before the RTL change of `9e19939`, runs/top_synth.rst) | top size | met |
-| Die shape | rectangle of about 3:2 | 332.262 x 248.4 um, 1.338:1, 10.8% from 3:2 (`die_shape`, limit 5%; runs/top_join_reset_ports.rst) | top GR | open (signoff/pending) |
+| Static IR drop | cluster 0.6%, top 1.8% at virus power | cluster 0.37% VSS, 0.27% VDD; top 1.06% VDD, 1.05% VSS at 273.1 mW | cluster sign-off, top sign-off | met |
+| Placed cells | about 117,000 | 78,135 + 4 x 22,072 = 166,423; 118,581 logic cells, registers, inverters, ties and synthesis buffers, and 47,842 buffers, tree cells and hold buffers that the flow adds (`make cell-census`); the chains stitched again after the tree gave 158,273 at the global route in a trial of an earlier layout, not taken to the route (runs/top_scan_restitch.rst) | targets | open |
+| Top size | 51,000 logic cells in synthesis | 50,009 (60,221 before the RTL change of `9e19939`, runs/top_synth.rst) | top size | met |
+| Die shape | rectangle of about 3:2 | 332.262 x 248.4 um, 1.338:1, 10.8% from 3:2 (`die_shape`, limit 5%) | targets | open (signoff/pending) |
 | SRAM macros | 25 | 8 + 1 at the top, 4 x 4 in the clusters | targets | met |
-| DRC, LVS | clean | cluster 0 markers, LVS clean; top: router 0 violations, LVS passes (7 of 7), drc holds 52 M4.W.3 markers, all on a lane memory nested in `u_cluster_2`, which the top-level drc leaves empty (tool row; `make nested-drc-check` stands in and passes, 52 of 52 on the nested macro's pins) | cluster sign-off, top sign-off | met at the cluster; top open (tool row) |
-| Netlist against the RTL, top | equal by proof or over random cycles | rtl passes: outputs, macro inputs and all 13,833 registers proved; equiv passes | top sign-off | met |
-| Slew, top | 320 ps data, 60 ps clock | 309.8 ps at SS (worst), no pin over; clock 38.8 ps TT | top sign-off | met |
+| DRC, LVS | clean | cluster 0 markers, LVS clean; top: router 0 violations, drc passes on the 170 windows drawn (no M4.W.3 marker in them; the `tool:` row for the lane memories nested in the clusters, which the command leaves empty, stays), LVS passes (7 of 7); `make nested-drc-check` passes (0 markers) | cluster sign-off, top sign-off | met |
+| Netlist against the RTL, top | equal by proof or over random cycles | rtl passes (6 of 6), equiv passes (6 of 6) | top sign-off | met |
+| Slew, top | 320 ps data, 60 ps clock | electrical passes (13 of 13, no pin over its limit); clock slew 33.8 ps | top sign-off | met |
 
-![Routed top, M2 to M7](runs/join_cluster_outline_top.png)
+![Routed top, M2 to M7](runs/top_padding_route.png)
 
-*The routed top (332.262 x 248.4 um) drawn from its GDS by `scripts/layout_picture.py`: the four
-clusters north and south, the spine between them with M6 (violet) and M7 (grey) over it. The
-picture was drawn from the GDS before the ECO stages; drawn again from the signed-off GDS of
-`0abc9d6` it is the same file byte for byte, since the ECO changes only three cells' flavours
-(runs/top_eco_corners.rst).*
+*The routed top (332.262 x 248.4 um) drawn from its final GDS (flow of `86d9173`) by
+`scripts/layout_picture.py`: the four clusters north and south, the spine between them with M6
+(violet) and M7 (grey) over it (runs/top_padding.rst).*
 
 ## Building and testing
 
@@ -161,7 +146,10 @@ with the ECO stages below, it ran in 59 minutes with the same result (runs/top_e
 `make view-optimism` and `make top-final-corners` were added after that run, and `make signoff`
 ran them at `8bb1070` on the same databases in 79 minutes with the same result; `make
 view-harness` and `make cell-census`, added after that, were run alone on them
-(runs/top_view_optimism.rst, runs/cell_census.rst).
+(runs/top_view_optimism.rst, runs/cell_census.rst). At `efaae7a` its steps ran as separate commands on the databases
+built by the flow of `86d9173`: both levels' sign-offs gave SIGNOFF PASS and targets-check alone
+failed, on its two pending rows (runs/top_padding.rst); `make signoff` as one command was not run
+on them.
 
 The top's detailed route (`make top-route`) is one run of the router from the fill stage's
 database, to no violation or 20 passes. The two-part route that saved the router's first two passes
@@ -176,12 +164,11 @@ reference register is then sign-off's), and mends hold below 2 ps by the capturi
 data path's cells or the capturing clock's buffers; `eco_slow` times the result at the slow corner
 alone and stops on negative setup or a pin over its slew or capacitance limit. `make
 top-eco-self-test` shows those checks stopping on bad inputs. The `final` stage's report still
-times both corners in one run, so its figures are not sign-off's (hold +5.9 ps FF there at
-`0abc9d6`, +2.8 ps in sign-off). `make top-final-corners`, which `make top-signoff` runs first,
+times both corners in one run, so its figures are not sign-off's (hold -1.2 ps FF there on the
+final database of `86d9173`, +3.6 ps in sign-off). `make top-final-corners`, which `make top-signoff` runs first,
 times the final database and its extraction one corner a session, as sign-off does, into
-`reports/final_slow.timing.txt` and `reports/final_fast.timing.txt`; on the final database of
-`0abc9d6` it reads setup +15.3 ps SS and hold +2.8 ps FF (`a_tdata[163]` into `u_stream_a`), as
-sign-off does. `make top-final TOP_FINAL_FROM=eco`
+`reports/final_slow.timing.txt` and `reports/final_fast.timing.txt`; on that final database it
+reads setup +10.6 ps SS and hold +3.6 ps FF, as sign-off does. `make top-final TOP_FINAL_FROM=eco`
 takes the first ECO stage alone, `TOP_FINAL_FROM=route` the routed database as it is. An earlier
 ECO that added cells and routed again stopped on DRT-1231 and then ended with 4,363 violations
 (runs/top_eco.rst). `make top-pin-check` checks the placed top's pins against the straps and each
@@ -191,12 +178,14 @@ other before the route.
 Liberty at the slow, typical and fast corners, netlist, SPEF and the SDC of both modes, with a
 checksum list (doc/integration.rst, Hand-off views). The top's LEF and Liberty views come from
 `make top-views`, one OpenROAD session a corner on the final database, as the cluster's do. It
-ran on the final databases of the run above and wrote all 19 files (runs/top_eco_corners.rst,
-After the run); the views are not read back by sign-off, which times the netlists and its own
-extraction. `make view-harness` times each level's views against its netlists: the top's
+ran on the final databases of `0abc9d6` and wrote all 19 files (runs/top_eco_corners.rst,
+After the run); it was not run on those of `86d9173`, whose LEF and Liberty views `make
+top-views` wrote; the views are not read back by sign-off, which times the netlists and its own
+extraction. `make view-harness` times each level's views against its netlists: on the views of `0abc9d6` the top's
 overstate slack at its ports by up to 58.5 ps of setup and 94.2 ps of hold at SS (59.0 ps of
 hold at FF), and doc/integration.rst gives the margin to keep by port group
-(runs/top_view_optimism.rst).
+(runs/top_view_optimism.rst). It ran on the views of `86d9173` too (RESULT DONE, report in
+`build/view_harness`); those figures are not yet read into a record.
 
 ## Repository
 
