@@ -162,7 +162,9 @@ Runs
    * - ``+test=overflow``
      - Runs of 5 to 9 records on one or both sides of a boundary, runs longer than a sub-slice on
        each side, a 100 x 100 run over a tile edge, then a job without overflow and one with
-       overflow only at a tile edge.
+       overflow only at a tile edge. Then runs of over four records at 32 boundaries, and a
+       one-tile job under a limit of 1 whose only overflow is at boundary 15, with five A
+       records and no B record.
      - overflow rule, flag cleared per job
    * - ``+test=config``
      - Back-to-back jobs with masks ``FFFF_FF00``, kept, and ``FFFF_0000`` with a limit of 2 tiles
@@ -283,7 +285,7 @@ bench,mutants``, uses the same bench with the mutated cluster module in all four
      - 30 of 30 caught (100%), 2 proved equivalent
      - 19 of 20 caught (95%), 2 proved equivalent
 
-Two mutants were caught only after jobs were added for them:
+Three mutants were caught only after jobs were added for them:
 
 .. list-table::
    :header-rows: 1
@@ -304,6 +306,23 @@ Two mutants were caught only after jobs were added for them:
        into the next sub-slice, so that boundary overflowed and the false pairs were dropped.
      - ``B run over a sub-slice`` in the ``carries`` run and the directed case
        ``b_run_fills_sub_slice``
+   * - ``split_search.sv``: ``tile_i0_zero || (read_lo == '0)`` for ``tile_i0_zero && (read_lo ==
+       '0)`` in ``compare_skip_low`` (top)
+     - A boundary search that ends at the low end of its bracket without having read the pair
+       there makes a cut probe, unless the pair lies outside the job. The mutant also skips that
+       probe in every tile that starts at A record 0 and wherever the low end is the tile start,
+       and leaves the boundary uncut. By the search's brackets, a search ends so only when the
+       steps between the boundary and a neighbour that bounds its bracket are all of one side.
+       All B steps leave no A record on the boundary's left, so it has no cross pairs, and the
+       boundary where that B run starts is cut with 64 B records on its right and overflows.
+       All A steps up to the right neighbour make that neighbour overflow with 64 A records on
+       its left, unless it is boundary 16 of the last tile under a tile limit, which is never
+       cut. So the mutant changes only the overflow flag, in a last joined tile that starts at A
+       record 0 and whose sub-slice 15 holds only A records of the key of the first B record past
+       the limit, with more than four A records of that key at the end of sub-slice 14 and a B
+       record before them. No earlier job had such a tile.
+     - ``limit 1, A run to the limit`` in the ``overflow`` run and the directed case
+       ``limit_a_run_to_limit``
 
 The ``key compare`` jobs are 32 one-tile jobs. Job n holds two probes in every lane, for bits
 p = (lane - n) mod 16 and p + 16. A probe uses keys k and k + 1, where k ends in a 0 and p ones.
@@ -486,6 +505,11 @@ is P. The last column below names the row of :doc:`design_review` that a job cov
    * - ``limit_run_at_end``, ``limit_exact_fill``, ``limit_random``
      - a run across the end of the last joined tile, a job that fills its limit exactly, and a
        limit of 2
+     -
+   * - ``limit_a_run_to_limit``
+     - a limit of 1 with sub-slice 15 all A records of the key of the first B record past the
+       limit and five more at the end of sub-slice 14, so that boundary 15 overflows with no B
+       record on its right
      -
    * - ``extreme_keys``
      - keys 0 and ``FFFF_FFFF``

@@ -221,6 +221,16 @@ def build_jobs():
     keys.random_runs(2 * TILE_STEPS + 100, max_run=2, match=0.1)
     add("limit_random", keys.a_keys, keys.b_keys, limit=2, random_rows=True)
 
+    # Under a limit of 1, sub-slice 14 ends with a B record and five A records of a key that fills
+    # sub-slice 15 with A records, and the first B record past the limit has that key: boundary 15
+    # is cut, its cross pairs are five A records times no B record, and it overflows
+    keys = layout("limit_a_run_to_limit")
+    keys.fill_to(15 * SUB_SLICE_STEPS - 6, match=0.5)
+    keys.group(0, 1)
+    keys.group(5 + SUB_SLICE_STEPS, 1)
+    keys.fill_to(TILE_STEPS + 40)
+    add("limit_a_run_to_limit", keys.a_keys, keys.b_keys, limit=1)
+
     # Extreme keys
     add("extreme_keys", [0, 0, WORD_MASK], [0, WORD_MASK, WORD_MASK], limit=0)
 

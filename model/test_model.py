@@ -376,6 +376,7 @@ def test_cases_file_configuration_sequence():
     ("limit_run_at_end", False, True, 1),
     ("limit_exact_fill", False, False, 1),
     ("limit_random", False, True, 2),
+    ("limit_a_run_to_limit", True, True, 1),
 ])
 def test_directed_jobs_keep_their_purpose(name, overflow, limit_reached, min_tiles):
     job = next(job for job in make_cases.build_jobs() if job.name == name)

@@ -1164,6 +1164,7 @@ module merge_join_tb;
   task automatic test_overflow();
     plan_t plan;
     options_t options;
+    job_t job;
     int sizes_a[$];
     int sizes_b[$];
     power_up(8, 3);
@@ -1211,6 +1212,18 @@ module merge_join_tb;
     end
     plan.pad_to(33 * SUB_STEPS + 30);
     void'(send_job("overflow in every lane", plan, options));
+
+    // one tile under a limit of 1: sub-slice 14 ends with five A records of a key that fills
+    // sub-slice 15 with A records, and the first B record past the limit has that key, so the
+    // only overflow is that of boundary 15, whose cross pairs are five A records times no B
+    plan = new();
+    plan.pad_to(15 * SUB_STEPS - (CARRY_MAX + 1));
+    plan.group(CARRY_MAX + 1 + SUB_STEPS, 1);
+    plan.pad_to(TILE_STEPS + 40);
+    job = send_job("limit 1, A run to the limit", plan, config_options(32'hFFFF_FFFF, 16'd1));
+    if (job.result.cuts != 1 || !job.result.overflow || !job.result.limit_reached)
+      fail($sformatf("job %0d: the plan does not hold the one overflowing cut at boundary 15",
+                     job.number));
     wait_jobs("overflow");
   endtask
 
