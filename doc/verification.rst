@@ -267,9 +267,9 @@ Results on the RTL
 ------------------
 
 Every run passes on the RTL in ``signoff run signoff/merge_join.toml --only
-lock,design,bench,coverage,mutants``, with the workload at 215.1 cycles per 1,024 steps and 3.1 s
-of simulation for the eleven runs together. Coverage is 100% of lines (1,337) and of branches
-(552). The cluster's own sign-off run, ``signoff run signoff/join_cluster.toml --only
+lock,design,bench,coverage,mutants`` (``make bench-check``, run at ``a3390bc``), with the
+workload at 215.1 cycles per 1,024 steps and 4.9 s of simulation for the eleven runs together.
+Coverage is 100% of lines (1,339) and of branches (554). The cluster's own sign-off run, ``signoff run signoff/join_cluster.toml --only
 bench,mutants``, uses the same bench with the mutated cluster module in all four copies.
 
 .. list-table::

@@ -671,3 +671,12 @@ detailed routing.
      - 0
      - drc passes at both levels (the top's tool row kept)
      - 166,423 placed cells (78,135 + 4 x 22,072); IR 1.06% at 273.1 mW
+   * - ``bench_limit_overflow`` (bench of ``a3390bc``)
+     - top
+     - RTL testbench, coverage and mutants
+     - 215.1 cycles per 1,024 steps
+     -
+     -
+     -
+     -
+     - the split_search mutant of line 760 fails the new job; 27 of 30 and 20 of 20 mutants caught

@@ -25,7 +25,12 @@ top-signoff THREADS=8 SIGNOFF_FLAGS=--record` on it gave **SIGNOFF PASS** (29 ch
 and `make cluster-signoff THREADS=4 SIGNOFF_FLAGS=--record` on the cluster, built again by the
 same commits, **SIGNOFF PASS** (27 checks), each on the bench of `efaae7a`, which repeats the
 full-rate join resets until four catch all three ports busy at the third edge (the top's gate
-simulation of the synthesized netlist had failed `join_reset` with 0 of 8 such resets). Those
+simulation of the synthesized netlist had failed `join_reset` with 0 of 8 such resets). The
+bench has since gained one job, at `a3390bc`: a one-tile job under a limit of 1 whose only
+overflow is at boundary 15, with five A records and no B record (doc/verification.rst, Results
+on the RTL). `make bench-check` passes with it at `a3390bc` (bench, coverage and mutants on the
+RTL; runs/bench_limit_overflow.rst); the two sign-offs' gate simulations of the netlists have
+not run it. Those
 two and the own checks were run as separate commands, not as one `make signoff`, and the two
 levels' sign-offs not at the same time as each other (runs/top_padding.rst): flat timing passed
 (+8.6 ps SS, +3.6 ps FF), as did the scan shift of both netlists, the reset check and the
@@ -52,8 +57,9 @@ handshakes fall one edge earlier in a join reset (runs/top_join_reset_ports.rst)
 
 ## Targets and results
 
-Figures name the run that made them: **bench** is the bench, coverage and mutants checks of **top
-sign-off**, on the RTL of `df5b7e1` and the bench of `efaae7a`, both as at the head of main;
+Figures name the run that made them: **bench** is `make bench-check` at `a3390bc` (the bench,
+coverage and mutants checks of top sign-off, on the RTL), on the RTL of `df5b7e1` and the bench of
+`a3390bc`, both as at the head of main;
 **cluster sign-off** is `make cluster-signoff THREADS=4 SIGNOFF_FLAGS=--record` (SIGNOFF PASS) at
 `efaae7a` on the cluster built from an empty build folder by the flow of `86d9173` (the cluster's
 flow is that of `580a511`); **top sign-off** is `make top-signoff THREADS=8 SIGNOFF_FLAGS=--record`
